@@ -184,8 +184,6 @@ filler_placement [top_fillers]
 global_connect
 check_placement -verbose
 
-write_db $top_dir/final.odb
-write_def $top_dir/final.def
-write_verilog $top_dir/final.v
+write_db $top_dir/6_eco.odb
 check_scan_chains
-write_routed_reports final 6_eco
+write_routed_reports 6_eco 6_eco

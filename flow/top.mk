@@ -13,7 +13,7 @@ TILE_ABSTRACT := $(TILE_VIEWS)/qra_tile.lef $(TILE_VIEWS)/qra_tile_slow.lib $(TI
 TOP_VIEWS := TOP_DIR=$(TOP_DIR) TILE_LEF=$(TILE_VIEWS)/qra_tile.lef TILE_LIB_SLOW=$(TILE_VIEWS)/qra_tile_slow.lib \
 	TILE_LIB_FAST=$(TILE_VIEWS)/qra_tile_fast.lib
 
-.PHONY: top-synth top-floorplan top-place top-scan top-cts top-groute top-route top-eco top-gds top-signoff bumps-check check-top top-clean
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-groute top-route top-eco top-vt top-gds top-signoff bumps-check check-top top-clean
 
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/2_4_pdn.odb
@@ -22,7 +22,8 @@ top-scan: $(TOP_DIR)/3_scan.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-groute: $(TOP_DIR)/5_1_global_route.odb
 top-route: $(TOP_DIR)/5_3_route.odb
-top-eco: $(TOP_DIR)/final.odb $(TOP_DIR)/final.png
+top-eco: $(TOP_DIR)/6_eco.odb
+top-vt: $(TOP_DIR)/final.odb $(TOP_DIR)/final.png
 top-gds: $(TOP_DIR)/final.gds
 
 # Each stage writes its log, and a failed stage prints the end of it.
@@ -64,16 +65,20 @@ $(TOP_DIR)/5_1_global_route.odb: flow/groute_top.tcl $(TOP_SETUP) constraints/qr
 $(TOP_DIR)/5_3_route.odb: flow/route_top.tcl $(TOP_SETUP) constraints/qra_top.func.sdc $(TOP_DIR)/5_1_global_route.odb
 	$(call top_stage,$(TOP_OPENROAD) flow/route_top.tcl,5_route)
 
-# The ECO stage also writes final.def, final.v and final.spef.
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def &: flow/eco_top.tcl $(TOP_SETUP) constraints/qra_top.func.sdc $(TOP_DIR)/5_3_route.odb
+# The ECO stage also writes the SPEF that the Vt swap reads.
+$(TOP_DIR)/6_eco.odb: flow/eco_top.tcl $(TOP_SETUP) constraints/qra_top.func.sdc $(TOP_DIR)/5_3_route.odb
 	$(call top_stage,$(TOP_OPENROAD) flow/eco_top.tcl,6_eco)
+
+# The Vt swap writes the final database with final.def, final.v and final.spef.
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def &: flow/vt_top.tcl $(TOP_SETUP) constraints/qra_top.func.sdc $(TOP_DIR)/6_eco.odb
+	$(call top_stage,$(TOP_OPENROAD) flow/vt_top.tcl,7_vt)
 
 $(TOP_DIR)/final.png: flow/picture.py $(TOP_DIR)/final.def
 	$(PYTHON_EXE) flow/picture.py $(TOP_DIR)/final.def $@
 
 # The tiles' own layout is merged into the top's GDS, and the banks stay black boxes.
 $(TOP_DIR)/final.gds: flow/stream_top.py $(TOP_DIR)/final.def $(TILE_VIEWS)/final.gds
-	$(call top_stage,$(PYTHON_EXE) flow/stream_top.py $(TOP_DIR)/final.def $(TILE_VIEWS)/final.gds $@,7_stream)
+	$(call top_stage,$(PYTHON_EXE) flow/stream_top.py $(TOP_DIR)/final.def $(TILE_VIEWS)/final.gds $@,8_stream)
 
 # The sign-off configuration reads the bump feed points from a committed copy of the grid stage's table.
 bumps-check: $(TOP_DIR)/bumps.toml
