@@ -22,9 +22,9 @@ set block [ord::get_db_block]
 write_top_summary $top_dir/7_vt_before.rpt
 puts [exec cat $top_dir/7_vt_before.rpt]
 
-# Setup margin in ps: paths under it are swapped, so that the sign-off extraction's small differences from the
-# flow's leave no endpoint negative.
-set setup_margin 10.0
+# Setup margin in ps: paths under it are swapped. Sign-off read an input path 12 ps worse than this stage did
+# (s_axis_row_tdata[130] into the early west_north group), so 10 ps was not enough.
+set setup_margin 20.0
 # Hold floor in ps at FF: a swap that takes an endpoint's hold slack below it is undone.
 set hold_floor 5.0
 
