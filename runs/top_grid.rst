@@ -102,9 +102,39 @@ Cells, hold buffers                      29,107, 3,245       29,117, 3,246
 The figures after the ECO come from a fresh extraction of the whole routed database. Its one setup miss,
 ``rows_admitted`` (-8.4 ps, from ``_39653_``), had read as met on the estimates that the repair used.
 
+Vt swap (top-vt-1)
+------------------
+
+The setup miss was closed by a new stage after the ECO, ``flow/vt_top.tcl``. It reads the ECO's database and
+SPEF, finds every endpoint under a margin at SS, and gives each cell on those paths that is not in a clock
+tree its SLVT twin of the same function and drive. The kit's flavours share footprint and pins, so no cell
+moves and no wire changes, and only the GDS is streamed again. A swap that takes hold at FF below 5 ps is
+undone. The stage then extracts the database again and reports.
+
+With a margin of 10 ps it swapped 30 cells and read +10.1 ps, but a sign-off run on that database read
+-1.7 ps on an input path, ``s_axis_row_tdata[130]`` to ``link_row_data[8578]``, into the west_north
+group, whose registers are clocked about 20 ps before the tiles' mean. The flow had that path above 10 ps,
+so the margin is now 20 ps (commit bfae776)::
+
+    vt: pass 1, 39 endpoints under 20 ps (worst -8.4 ps), 157 cells to swap
+    vt: pass 2, 1 endpoints under 20 ps (worst 14.1 ps), 5 cells to swap
+    vt: pass 3, 0 endpoints under 20 ps (worst 20.4 ps), 0 cells to swap
+    vt: 160 cells swapped to SLVT, 2 swaps undone for hold; setup 20.4 ps at SS, hold 6.9 ps at FF
+
+=======================================  ==================  ==================
+Figure (flow, extracted)                 after the ECO       after the swap
+=======================================  ==================  ==================
+Setup WNS, SS                            -8.4 ps             +20.4 ps
+Hold WNS, FF / SS                        +6.9 / +20.3 ps     +6.9 / +20.3 ps
+SLVT cells                               4,270 (14.7%)       4,400 (15.1%)
+=======================================  ==================  ==================
+
 Sign-off of this pass
 ---------------------
 
 top-signoff-3 (runs/top_signoff.rst) judged the ECO database: no marker from the router's checker, no short
 in LVS, no ``M5.AUX.3`` in DRC, a static drop of 1.46% on VDD and 1.36% on VSS (was 2.53% and 2.46%, limit
 2%), and no pin over the slew limit (was 37). Its one real failure is the -8.4 ps setup miss above.
+
+top-signoff-4 then judged the database of the Vt swap and gave SIGNOFF PASS (29 checks), with setup at SS
++5.7 ps and hold at FF +6.9 ps (runs/top_signoff.rst).

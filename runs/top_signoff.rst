@@ -170,3 +170,60 @@ trees is the cause, as before. The straight-crossing misses are explained in run
 .. image:: pictures/qra_top_route.png
 
 The picture is the ECO database of the second layout pass (top-eco-2).
+
+Fourth run: the Vt swap (top-signoff-4)
+---------------------------------------
+
+``signoff run signoff/qra_top.toml -j 8 --record`` on the final database of the Vt-swap stage (top-vt-2,
+runs/top_grid.rst) at commit bfae776, the same layout as top-signoff-3 with 160 cells swapped to SLVT.
+A first run on the 10 ps swap of ef0b814 was stopped after its timing check had read -1.7 ps at SS on one
+input path, and the margin went up to 20 ps. The run took 72 minutes and ended::
+
+    PASS  slack        36 of 36 items passed, 2820 s
+    PASS  drc          3 of 3 items passed, 3834 s
+    PASS  ir           2 of 2 items passed, 4043 s
+    PASS  routing      5 of 5 items passed, 4323 s
+    SIGNOFF PASS qra_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================================  ===========================  ===========================
+Figure (``signoff``)                   top-signoff-3                top-signoff-4
+=====================================  ===========================  ===========================
+Setup WNS, func, SS                    -8.4 ps (2 endpoints)        +5.7 ps
+Setup WNS, func, TT / FF               met                          +122.9 / +180.0 ps
+Hold WNS, func, SS / TT / FF           +20.3 / +10.8 / +6.9 ps      +20.3 / +10.8 / +6.9 ps
+Setup WNS, shift, SS                   met                          +1394.9 ps
+Static IR drop                         1.46%                        1.46%
+Power, workload                        191.9 mW                     191.9 mW
+Mutants caught, all / control          27 of 30 / 17 of 20          27 of 30 / 17 of 20
+=====================================  ===========================  ===========================
+
+Every other check passed as in top-signoff-3, now with no stale pending row: lock, size, structure,
+design, equiv, bench (15 of 15), placement, gatesim (22 of 22), coverage, rtl, power, lvs, mutants,
+crossings, grid, parasitics, electrical, corners, drc (299,373 markers in 19 rules that stock blocks break
+too are not judged, on 426 of 2,128 windows), clocks, constrained, exceptions, sdc, ir, macros and routing.
+``--record`` updated the top's rows in ``runs/signoff.csv`` (setup slack and power).
+
+Sign-off read the worst setup path 15 ps worse than the stage's own extraction (+5.7 against +20.4 ps), so
+the 20 ps margin of the swap is close to what it must cover.
+
+Own checks on this run's views (``make levels``, ``make scan-shift-top``, ``make scan-paths-top``), with the
+tile's sign-off views of tile-signoff-4:
+
+================================  ====================================================================
+Check                             Result
+================================  ====================================================================
+flat-timing func, SS / FF         PASS: worst hop setup +206.7 ps, worst hop hold +64.2 ps at FF
+flat-timing shift, SS / FF        PASS: worst hop hold +197.3 / +81.6 ps
+clock-tree, SS                    FAIL: rise 445.1 to 576.0 ps, skew 130.9 ps; fall 483.1 to 624.4 ps,
+                                  skew 141.2 ps
+clock-tree, TT                    FAIL: rise skew 107.5 ps, fall skew 121.2 ps (limit 100)
+clock-tree, FF                    FAIL: rise skew 100.8 ps, fall skew 112.9 ps
+scan-shift top                    PASS: all 6 chains (647, 647, 647, 647, 647, 645 flops)
+scan-paths top                    PASS: 6 SI pins and 128 tile scan inputs, 3,896 enables on scan_en
+level-cells                       PASS: hold buffers 6.22% (top), SLVT 15.11% (top)
+crossings-straight                FAIL: 7,770 of 7,784 hops and 727 of 904 bank crossings straight
+================================  ====================================================================
+
+The swap touches no clock cell and no wire, so the clock-tree and crossing figures are those of
+top-signoff-3. The falling edge's skew fails too, which the earlier record left out. The top level is
+signed off by ``signoff``; the design is not, because these two checks of the project's own still fail.

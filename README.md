@@ -8,7 +8,8 @@ for the ASAP7 kit at 1.0667 GHz (0.9375 ns), in SystemVerilog, with the project'
 
 ![Routed tile, M5 and M6 wiring over the grid](runs/pictures/qra_tile_route.png)
 
-The design is **not signed off**.
+The design is **not signed off**: both levels give SIGNOFF PASS, but two of the project's own checks (clock
+tree across the levels and straight channel crossings) still fail.
 
 ## Targets and results
 
@@ -18,6 +19,7 @@ Figures come from the runs named in the last column; `signoff` rows are the sign
 |---|---|---|---|
 | Throughput on the bench workload | at most 12 cycles per row (0.75 per tile) | 10.29 cycles per row (0.64 per tile) | bench run `workload`, commit c1889e8 |
 | Tile sign-off | SIGNOFF PASS | PASS, 26 checks | runs tile-signoff-2 to -4 (runs/tile_signoff.rst), last at aad6208 |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks | run top-signoff-4 (runs/top_signoff.rst), bfae776 |
 | Tile setup slack, 0.9375 ns, SS with 5% OCV | not negative | +17.6 ps (routed, extracted) | run tile-signoff-2 (runs/tile_signoff.rst) |
 | Tile hold slack, FF | not negative | +6.1 ps | same run |
 | Tile DRC and LVS | clean | 0 violations, LVS pass | same run |
@@ -27,16 +29,16 @@ Figures come from the runs named in the last column; `signoff` rows are the sign
 | Tile SLVT share / hold-buffer area | at most 28% / under 8% | 16.0% / 5.0% | tile back-end reports, runs/tile_route.rst |
 | Top placed setup slack, SS | within 5% of the period (-47 ps) at placement | -45.0 ps | run top-place-2 (runs/top_place.rst), bc0cd3c |
 | Top flops for 6 scan chains of 700 | at most 4,200 | 3,880 in chains of 647 or fewer | top synthesis and scan stage at bc0cd3c (runs/top_clock.rst) |
-| Top routed slack, both modes, every corner (`signoff`) | not negative | FAIL, 35 of 36: setup -8.4 ps at SS on 2 endpoints; hold +6.9 ps at FF | run top-signoff-3 (runs/top_signoff.rst), 3f2e5ec |
-| Top DRC and LVS (`signoff`) | clean | no rule broken and no short (the run failed only the stale pending rows) | run top-signoff-3 |
-| Top static IR drop (`signoff`) | at most 2% | 1.46% VDD, 1.36% VSS | run top-signoff-3 |
-| Top slew (`signoff` electrical) | 320 ps | no pin over (was 37) | run top-signoff-3 |
-| Clock insertion and skew across levels, with 5% derates | 595 ps, 100 ps | FAIL: rise 576.0 ps and 130.9 ps at SS, fall 624.4 ps; skew 107.5 ps TT, 100.8 ps FF | `make clock-tree` on top-signoff-3's views |
-| Flat hop timing across levels | every hop met | PASS, both modes, SS and FF (worst hop hold +64.2 ps at FF) | `make flat-timing` on top-signoff-3's views |
-| Straight channel crossings | every inter-tile net | FAIL: 7,770 of 7,784 hops, 727 of 904 bank crossings | `make crossings-straight` on top-eco-2 |
-| Scan shift through every top chain | every chain | 6 of 6 on the ECO netlist of top-eco-2 | `tools/scan_shift.py top` |
+| Top routed slack, both modes, every corner (`signoff`) | not negative | PASS, 36 of 36: setup +5.7 ps at SS, hold +6.9 ps at FF | run top-signoff-4 (runs/top_signoff.rst), bfae776 |
+| Top DRC and LVS (`signoff`) | clean | PASS, no judged rule broken and no short | run top-signoff-4 |
+| Top static IR drop (`signoff`) | at most 2% | 1.46% | run top-signoff-4 |
+| Top slew (`signoff` electrical) | 320 ps | PASS, no pin over | run top-signoff-4 |
+| Clock insertion and skew across levels, with 5% derates | 595 ps, 100 ps | FAIL: rise 576.0 ps and 130.9 ps at SS, fall 624.4 ps and 141.2 ps; rise skew 107.5 ps TT, 100.8 ps FF | `make clock-tree` on top-signoff-4's views |
+| Flat hop timing across levels | every hop met | PASS, both modes, SS and FF (worst hop hold +64.2 ps at FF) | `make flat-timing` on top-signoff-4's views |
+| Straight channel crossings | every inter-tile net | FAIL: 7,770 of 7,784 hops, 727 of 904 bank crossings | `make crossings-straight` on top-vt-2 |
+| Scan shift through every top chain | every chain | 6 of 6 on the final netlist of top-vt-2 | `tools/scan_shift.py top` |
 | Line and branch coverage | at least 90% | 99.6% lines, 99.1% branches | `signoff --only coverage` before c1889e8 |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | top-signoff-3 |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | top-signoff-4 |
 | Mutants caught, tile | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | tile-signoff-4, aad6208 |
 | Control outputs known after reset | never X | pass, 984 samples | `tools/four_state.py` |
 | Scan shift through every tile chain | every chain | 8 of 8 chains pass on the routed tile | `tools/scan_shift.py tile` |
@@ -57,32 +59,30 @@ Liberty view per corner, rebuilt from a clean checkout with a full `signoff` run
 scan-path proof, tile floorplan check, top floorplan check, flat hop timing, straight crossings, clock tree
 across levels, hold-buffer and SLVT shares), each seen to fail on a bad input.
 
-Open, for the top (its full `signoff` run top-signoff-3 and the project's own checks on it are in
-runs/top_signoff.rst, and the second layout pass that it judged in runs/top_grid.rst; each failing sign-off
-item has a row in `signoff/pending`):
+Closed for the top: a full `signoff` run, top-signoff-4 at bfae776, gives SIGNOFF PASS with 29 checks
+(runs/top_signoff.rst), on the second layout pass (runs/top_grid.rst) after a Vt-swap stage that closed its
+last setup miss (setup +5.7 ps at SS, hold +6.9 ps at FF, IR drop 1.46%, no router marker, LVS and DRC
+clean). Its figures are the top's rows in `runs/signoff.csv`. Also closed: scan chains and trees, flat hop
+timing across both levels (every hop and the east turn met in both modes at SS and FF), the scan-shift
+simulation of all six top chains and the scan-path proof on the final netlist, and the hold-buffer and SLVT
+shares.
 
-- Setup at SS misses by 8.4 ps on 2 of 20,103 endpoints (`rows_admitted`, after the ECO's reroute); the
-  other 35 slack items pass, hold included (+6.9 ps at FF). A Vt swap of that path on the routed database,
-  as a scripted stage, is the next step.
-- top-signoff-3 ended in SIGNOFF FAIL (23 checks passed). It started with the pending rows of the first
-  layout pass (router shorts, M5 markers, IR drop and slew), so routing, lvs, drc, ir and electrical failed
-  on those stale rows alone, while every item under them passed; the rows are gone now. The setup miss above
-  is its only real failure. Its figures are the top's rows in `runs/signoff.csv`.
-- The straight-crossing check fails: 7,770 of 7,784 tile-to-tile hops cross straight (6,478 before the
-  channels lost their rows), but 177 of the 904 bank crossings of the middle channel now carry a hold
-  buffer, which hold repair put on the north tiles' write buses before the feedthrough. Keeping the resizer
-  off the two-pin crossing nets needs the top laid out again from the tree stage.
+Open (each has a row in `signoff/pending`):
+
 - The project's clock-tree check across both levels fails with the SDC's 5% derates: rising-edge skew
   130.9 ps at SS, 107.5 ps at TT and 100.8 ps at FF (limit 100), from the top's registers and banks to tile
-  0's registers, and the falling edge reaches 624.4 ps at SS (limit 595); the rising edge is at most 576.0 ps.
-- Mutant survivors 2, 16, 28, 94, 104 and 106 of the top's run need better tests; 94 (a stage enable stuck
-  at 1) is of the kind that the driven tile now catches at the tile level.
+  0's registers, and the falling edge reaches 624.4 ps at SS (limit 595) with skew up to 141.2 ps; the
+  rising edge is at most 576.0 ps. The tiles' own trees spread over about 40 ps and their clock pins over
+  19 ps after routing, because the south taps also drive the register and bank groups, and the 5% derates
+  add about 50 ps. This is the third layout pass that misses it.
+- The straight-crossing check fails: 7,770 of 7,784 tile-to-tile hops cross straight, but 177 of the 904
+  bank crossings of the middle channel carry a hold buffer, which hold repair put on the north tiles' write
+  buses before the feedthrough, and 14 hops (bits 411 and 458 of each south-row channel, M6 pins) jog at
+  the channel's west edge. Keeping the resizer off the two-pin crossing nets needs the top laid out again
+  from the tree stage.
+- Mutant survivors 2, 16, 28, 94, 104 and 106 of the top's run still need better tests; 94 (a stage enable
+  stuck at 1) is of the kind that the driven tile catches at the tile level.
 - The tile tree's mean insertion delay is 188 ps at SS, 8 ps over its 180 ps share of the 595 ps target.
-
-Closed for the top: in top-signoff-3 routing with no marker, LVS, DRC, the grid, static IR drop (1.46%), slew, clocks, constraints and exceptions (every one matches paths); scan chains, trees,
-flat hop timing across both levels (every hop and the east turn met in both modes at SS and FF), the
-scan-shift simulation of all six top chains and the scan-path proof on the ECO netlist, and the hold-buffer
-and SLVT shares.
 
 The design is not signed off.
 
@@ -107,14 +107,14 @@ The test command, which CI runs through `.ci/run`:
 It regenerates the bench cases and compares them with the committed ones, runs the model's self-test and
 the four-state Icarus run, runs the testbench, coverage and mutants through `signoff`, takes the tile through
 synthesis, floorplan and placement, runs `signoff --early` on the placed tile and the synthesised top, and
-holds the placed tile to its floorplan and scan targets. It took 29 minutes on a clean clone at 7ffc613 (21 minutes at
+holds the placed tile to its floorplan and scan targets. It took 29 minutes on a clean clone at 7ffc613, and 24 minutes in CI at c7ab324 (21 minutes at
 39aedb1, before the bench's eleventh run was added).
 
 `make -k signoff` builds both levels from the committed files to GDS (`make tile-finish`, then `make top-gds`
-for the top's floorplan, placement, scan, tree, global route, detailed route, ECO and stream stages), runs
+for the top's floorplan, placement, scan, tree, global route, detailed route, ECO, Vt swap and stream stages), runs
 `signoff` on each level, and then the project's own checks (`make own-checks`). The tile takes about 35
 minutes on eight threads and the top about 3 hours (placement 8 minutes, tree 9, global route 38, detailed
-route 68, ECO 57, in the run of 3f2e5ec); each stage writes its database and log under `build/`.
+route 68, ECO 57, Vt swap 4, in the runs of 3f2e5ec and bfae776); each stage writes its database and log under `build/`.
 
 ## Layout of the repository
 

@@ -28,3 +28,6 @@ area in um2. Records are in the .rst files named in the last column.
 | top-route-2 | qra_top | 3f2e5ec | detailed route, extracted | -16.5 | -42 | +4.8 | 0 | 0 router markers | 29,107 | 3,799 | top_grid.rst |
 | top-eco-2 | qra_top | 3f2e5ec | ECO, fill, GDS | -8.4 | -8 | +6.9 | | 0 router markers | 29,117 | 3,802 | top_grid.rst |
 | top-signoff-3 | qra_top | 3f2e5ec (ECO database top-eco-2) | full `signoff`: FAIL, 23 passed | -8.4 `signoff` | -10 | +6.9 `signoff` | | 0 | 29,117 | 3,802 | top_signoff.rst |
+| top-vt-1 | qra_top | ef0b814 (ECO database top-eco-2) | Vt swap at a 10 ps margin, GDS | +10.1 | 0 | +6.9 | | | 29,117 | 3,802 | top_grid.rst |
+| top-vt-2 | qra_top | bfae776 (ECO database top-eco-2) | Vt swap at a 20 ps margin, GDS | +20.4 | 0 | +6.9 | | | 29,117 | 3,802 | top_grid.rst |
+| top-signoff-4 | qra_top | bfae776 (database of top-vt-2) | full `signoff`: PASS, 29 checks | +5.7 `signoff` | 0 | +6.9 `signoff` | | 0 | 29,117 | 3,802 | top_signoff.rst |
