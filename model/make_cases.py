@@ -303,8 +303,41 @@ def reset_restart(tiles):
     return case
 
 
+def parked_move(tiles):
+    case = Case("parked_move", 9, tiles)
+
+    # The row leading at 8 is taken exactly 33 cycles after the second row 9
+    # relaunches, so the word rule parks it in entry 1 while the row 10 holds
+    # entry 0. It then leaves by a move from its entry with the row 10 as its
+    # predecessor, and the two rows leading at 11 must still wait for the row 10.
+    # The cycle counts hold only from an idle array.
+    leads = [9, 9, 10, 7, 6, 5, 4, 3, 2, 1, 8, 11, 11]
+    case.add([(lead, case.row(lead)) for lead in leads])
+    return case
+
+
+def parked_links(tiles):
+    case = Case("parked_links", 10, tiles)
+    last = tiles - 1
+
+    # The dense rows keep the residual entries full, so that the third frontal's
+    # oldest row waits for pass 15 in entry 9. When its predecessor leaves, the
+    # entry inherits a stale link that names a younger row of the same frontal, and
+    # that row later leaves by a move. Following the stale link would make the
+    # oldest row's successor its own predecessor and hang the frontal. The cycle
+    # counts hold at 16 tiles and only from an idle array.
+    frontals = [[0] * 9 + [1] * 5,
+                [last - 1, last - 1, last - 3, last - 4],
+                [last, 0, last, last, last, 3, last - 1, last, last - 5, last - 1, last - 1, last - 3,
+                 7, 6, 6, 6, 5, 2, 0],
+                [4, 4, 4, 4]]
+    for leads in frontals:
+        case.add([(lead, case.row(lead)) for lead in leads])
+    return case
+
+
 CASES = [workload, corner_values, short_frontal, random_order, reset_tail, long_carry, random_stress,
-         reset_restart]
+         reset_restart, parked_move, parked_links]
 
 
 def main():

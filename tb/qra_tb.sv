@@ -1778,6 +1778,12 @@ module qra_tb;
         egress_ready_mode = READY_RANDOM;
         egress_ready_percent = 70;
         run_case("short_frontal", 4);
+
+        // The parked-row cases count on exact issue cycles, so each starts from
+        // its own reset with the egress always ready.
+        egress_ready_mode = READY_ALWAYS;
+        run_case("parked_move", 1);
+        run_case("parked_links", 1);
       end
       "corner_values": run_case("corner_values", 1);
       "random_order": begin

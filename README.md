@@ -38,7 +38,7 @@ Figures come from the runs named in the last column; `signoff` rows are the sign
 | Straight channel crossings | every inter-tile net | FAIL: 7,770 of 7,784 hops, 727 of 904 bank crossings | `make crossings-straight` on top-vt-2 |
 | Scan shift through every top chain | every chain | 6 of 6 on the final netlist of top-vt-2 | `tools/scan_shift.py top` |
 | Line and branch coverage | at least 90% | 99.6% lines, 99.1% branches | `signoff --only coverage` before c1889e8 |
-| Mutants caught, top | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | top-signoff-4 |
+| Mutants caught, top | 85% of 30, 70% of 20 in control | 93% (28 of 30), 90% (18 of 20) | `make function` on the commit that adds the parked-row cases (after b8b12f5) |
 | Mutants caught, tile | 85% of 30, 70% of 20 in control | 100% (30 of 30), 100% (20 of 20) | tile-signoff-4, aad6208 |
 | Control outputs known after reset | never X | pass, 984 samples | `tools/four_state.py` |
 | Scan shift through every tile chain | every chain | 8 of 8 chains pass on the routed tile | `tools/scan_shift.py tile` |
@@ -51,7 +51,7 @@ test, named in its commit and run record.
 
 Closed: the specification, interface and integration documents and the review table (19 findings, 15 with
 their covering run passing); the bit-exact reference model and its bench cases; the schedule model; the full
-RTL at 16 tiles; the self-checking testbench (eleven runs, all passing, with mutants and coverage above their
+RTL at 16 tiles; the self-checking testbench (eleven runs, all passing in 36 s, with mutants and coverage above their
 bars, and coverage and mutants in CI); the tile from synthesis to GDS with its abstract, pin order and one
 Liberty view per corner, rebuilt from a clean checkout with a full `signoff` run that gives SIGNOFF PASS
 (runs/tile_signoff.rst, runs/signoff.csv); both levels placed within 5% of the period; the top's scan chains
@@ -80,8 +80,12 @@ Open (each has a row in `signoff/pending`):
   buses before the feedthrough, and 14 hops (bits 411 and 458 of each south-row channel, M6 pins) jog at
   the channel's west edge. Keeping the resizer off the two-pin crossing nets needs the top laid out again
   from the tree stage.
-- Mutant survivors 2, 16, 28, 94, 104 and 106 of the top's run still need better tests; 94 (a stage enable
-  stuck at 1) is of the kind that the driven tile catches at the tile level.
+- Mutant survivors 2, 28, 94 and 104 of the top's run still need better tests. Survivors 16 and 106 (the
+  sequencer's predecessor links) are now caught by two cases added to the short_frontal run, a row parked
+  behind a moved predecessor and a stale link left in a freed entry. The tile's bench, which shares that run,
+  has not been run again with them. 2 and 94 are register enables of a
+  tile's rotator that we have not shown to be visible at any output, and 94 is of the kind that the driven
+  tile catches at the tile level.
 - The tile tree's mean insertion delay is 188 ps at SS, 8 ps over its 180 ps share of the 595 ps target.
 
 The design is not signed off.
@@ -107,7 +111,7 @@ The test command, which CI runs through `.ci/run`:
 It regenerates the bench cases and compares them with the committed ones, runs the model's self-test and
 the four-state Icarus run, runs the testbench, coverage and mutants through `signoff`, takes the tile through
 synthesis, floorplan and placement, runs `signoff --early` on the placed tile and the synthesised top, and
-holds the placed tile to its floorplan and scan targets. It took 29 minutes on a clean clone at 7ffc613, and 24 minutes in CI at c7ab324 (21 minutes at
+holds the placed tile to its floorplan and scan targets. It took 29 minutes on a clean clone at 7ffc613, 24 minutes in CI at c7ab324 and 24 minutes on a clean clone at b8b12f5 (21 minutes at
 39aedb1, before the bench's eleventh run was added).
 
 `make -k signoff` builds both levels from the committed files to GDS (`make tile-finish`, then `make top-gds`
