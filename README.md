@@ -82,8 +82,8 @@ Open (each has a row in `signoff/pending`):
   from the tree stage.
 - Mutant survivors 2, 28, 94 and 104 of the top's run still need better tests. Survivors 16 and 106 (the
   sequencer's predecessor links) are now caught by two cases added to the short_frontal run, a row parked
-  behind a moved predecessor and a stale link left in a freed entry. The tile's bench, which shares that run,
-  has not been run again with them. 2 and 94 are register enables of a
+  behind a moved predecessor and a stale link left in a freed entry. The tile's bench check, which shares that run,
+  passes with them (14 of 14); the tile's full run was not repeated. 2 and 94 are register enables of a
   tile's rotator that we have not shown to be visible at any output, and 94 is of the kind that the driven
   tile catches at the tile level.
 - The tile tree's mean insertion delay is 188 ps at SS, 8 ps over its 180 ps share of the 595 ps target.
