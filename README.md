@@ -80,12 +80,15 @@ Open (each has a row in `signoff/pending`):
   buses before the feedthrough, and 14 hops (bits 411 and 458 of each south-row channel, M6 pins) jog at
   the channel's west edge. Keeping the resizer off the two-pin crossing nets needs the top laid out again
   from the tree stage.
-- Mutant survivors 2, 28, 94 and 104 of the top's run still need better tests. Survivors 16 and 106 (the
-  sequencer's predecessor links) are now caught by two cases added to the short_frontal run, a row parked
-  behind a moved predecessor and a stale link left in a freed entry. The tile's bench check, which shares that run,
-  passes with them (14 of 14); the tile's full run was not repeated. 2 and 94 are register enables of a
-  tile's rotator that we have not shown to be visible at any output, and 94 is of the kind that the driven
-  tile catches at the tile level.
+- Mutant survivors 2, 28, 94 and 104 of the top's run have no test that catches them. By reading the RTL,
+  none of them changes a top port for any legal input: 2 and 94 keep a rotator stage's registers loading
+  in idle cycles from values that are held anyway, 28 leaves a nonzero residual in the vectoring tile where
+  no later wave reads it, and 104 lets a loop line run freely where every read comes two cycles after a valid
+  write. This is reasoning, not a proof. Survivors 16 and 106 (the sequencer's predecessor links) are now
+  caught by two cases added to the short_frontal run, a row parked behind a moved predecessor and a stale
+  link left in a freed entry. Both cases rely on exact issue cycles from an idle array, and parked_links
+  only at 16 tiles, so a change of RTL timing can quietly stop them from catching their mutant. The tile's
+  bench check, which shares that run, passes with them (14 of 14); the tile's full run was not repeated.
 - The tile tree's mean insertion delay is 188 ps at SS, 8 ps over its 180 ps share of the 595 ps target.
 
 The design is not signed off.
