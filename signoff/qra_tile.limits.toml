@@ -26,3 +26,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.028]
+
+# Outline at RTL freeze: 54% utilisation on 77.88 x 97.47 um, 1.25 times taller than wide.
+[[goal]]
+figure = "die_area_um2"
+min = 7580.0
+max = 7600.0

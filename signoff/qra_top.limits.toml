@@ -87,3 +87,10 @@ load_ff = 5.0
 figure = "row_cycles_per_tile"
 value = "bench_row_cycles / bench_tiles"
 max = 0.75
+
+# Outline at RTL freeze: two rows of eight tiles with 10 um channels, the west and east strips and the bank
+# strip along the south, 750.16 x 277.29 um (2.71:1).
+[[goal]]
+figure = "die_area_um2"
+min = 207800.0
+max = 208200.0
