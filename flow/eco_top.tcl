@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_top_constraints
 set_propagated_clock [all_clocks]
 apply_dont_use
+keep_crossings_straight
 set block [ord::get_db_block]
 
 # Global routes, then extracted wires
@@ -37,6 +38,190 @@ foreach inst [$block getInsts] {
 # wires replaced, and stopped this OpenROAD with a segmentation fault. Where rebuffering stops on a net whose
 # global route is incomplete (RSZ-0074), the repair runs again without buffering.
 global_route -start_incremental
+
+# Clock group balance on extracted wires
+# The tree stage chose each register group's and bank pair's delay buffers on estimated wires, and routing moved
+# the trunks and the groups' own trees by different amounts (the groups' means spread over 36 ps at SS after the
+# route of 3f2e5ec, against 28 ps at the tree stage). Here each group gets the count of delay buffers that brings
+# its mean arrival closest to its target at both corners on the route's extracted wires: the tiles' mean register
+# arrival for register groups and their earliest for bank pairs, as in the tree stage. A buffer is added at the
+# head's end of the chain or taken from it, and the nets whose pins change lose their wires.
+set tile_trees {}
+foreach corner {slow fast} {
+  dict set tile_trees $corner [tile_tree $corner]
+}
+proc pin_arrival {iterm corner} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  expr {[dict get $times clk $corner] * 1e12}
+}
+# Group of a clock pin: the group head above it, found by walking up the drivers
+proc clock_group {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq "NULL"} {
+      return none
+    }
+    if {[regexp {^clock_((column|banks)_[0-9]+|west_north|west_south)$} [$driver getName] -> group]} {
+      return $group
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return none
+}
+set clock_net_names {}
+set group_of_pin {}
+set tile_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "qra_tile"} {
+    lappend tile_clock_pins [$inst findITerm clk]
+    continue
+  }
+  if {$master eq "fakeregfile_128x64"} {
+    set pins [list [$inst findITerm rclk] [$inst findITerm wclk]]
+  } elseif {[string match SDFH* $master]} {
+    set pins [list [$inst findITerm CLK]]
+  } else {
+    continue
+  }
+  foreach iterm $pins {
+    set group [clock_group $iterm]
+    if {$group ne "none"} {
+      dict lappend group_of_pin $group $iterm
+    }
+  }
+}
+proc group_figures {} {
+  global group_of_pin tile_clock_pins tile_trees
+  # Arrivals are read from the timer's graph, so the timing is brought up to date first.
+  sta::worst_slack -max
+  set figures {}
+  foreach corner {slow fast} {
+    set tiles [lmap iterm $tile_clock_pins {pin_arrival $iterm $corner}]
+    lassign [dict get $tile_trees $corner] tree_min tree_max
+    set mean [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]
+    dict set figures $corner tile_mean [expr {$mean + ($tree_min + $tree_max) / 2}]
+    dict set figures $corner tile_first [expr {$mean + $tree_min}]
+    dict for {group pins} $group_of_pin {
+      set values [lmap iterm $pins {pin_arrival $iterm $corner}]
+      dict set figures $corner $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+  }
+  return $figures
+}
+proc delay_chain {group} {
+  global block
+  set chain {}
+  for {set index 0} {[$block findInst clock_${group}_delay_$index] ne "NULL"} {incr index} {
+    lappend chain [$block findInst clock_${group}_delay_$index]
+  }
+  return $chain
+}
+set touched_clock_nets {}
+proc add_group_delay {group} {
+  global block touched_clock_nets
+  set head [$block findInst clock_$group]
+  set index [llength [delay_chain $group]]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] clock_${group}_delay_$index]
+  lassign [$head getLocation] x y
+  $inst setLocation $x [expr {$y + ($index + 1) * round(0.27 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  $inst setPlacementStatus PLACED
+  set input [$head findITerm A]
+  set upstream [$input getNet]
+  $input disconnect
+  [$inst findITerm A] connect $upstream
+  set net [odb::dbNet_create $block clock_${group}_delay_${index}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $input connect $net
+  lappend touched_clock_nets [$upstream getName]
+}
+proc remove_group_delay {group} {
+  global block touched_clock_nets
+  set inst [lindex [delay_chain $group] end]
+  set head [$block findInst clock_$group]
+  set net [[$inst findITerm Y] getNet]
+  set upstream [[$inst findITerm A] getNet]
+  set input [$head findITerm A]
+  $input disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  $input connect $upstream
+  lappend touched_clock_nets [$upstream getName]
+}
+set figures [group_figures]
+
+# A delay buffer's step at each corner, from the chains that exist: the arrival from the first delay's input
+# to the head's input, over the chain's length
+set steps {slow {} fast {}}
+foreach group [dict keys $group_of_pin] {
+  set chain [delay_chain $group]
+  if {![llength $chain]} continue
+  set head [$block findInst clock_$group]
+  foreach corner {slow fast} {
+    dict lappend steps $corner [expr {([pin_arrival [$head findITerm A] $corner] - \
+      [pin_arrival [[lindex $chain 0] findITerm A] $corner]) / [llength $chain]}]
+  }
+}
+set step {}
+foreach corner {slow fast} {
+  set values [dict get $steps $corner]
+  if {![llength $values]} {
+    error "no group has a delay buffer to measure the step from"
+  }
+  dict set step $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set balance_counts {}
+set balance [open $top_dir/6_eco_clock_balance.rpt w]
+puts $balance [format "delay buffer step: %.1f ps at SS, %.1f ps at FF" [dict get $step slow] [dict get $step fast]]
+puts $balance "Gaps are the group's mean arrival less its target, in ps; the new ones leave the edited nets without wire."
+puts $balance [format "%-12s %6s %6s %9s %9s %9s %9s" group before after gap_slow gap_fast new_slow new_fast]
+foreach group [lsort [dict keys $group_of_pin]] {
+  set target [expr {[string match banks_* $group] ? "tile_first" : "tile_mean"}]
+  set present [llength [delay_chain $group]]
+  # The present count stands unless another is better by more than 2 ps, so that no chain changes for less.
+  set best {}
+  for {set count 0} {$count <= $present + 10} {incr count} {
+    set worst 0.0
+    foreach corner {slow fast} {
+      set gap [expr {[dict get $figures $corner $target] - [dict get $figures $corner $group] - \
+        ($count - $present) * [dict get $step $corner]}]
+      set worst [expr {max($worst, abs($gap))}]
+    }
+    if {$count == $present} {
+      set worst [expr {$worst - 2.0}]
+    }
+    if {![llength $best] || $worst < [lindex $best 1]} {
+      set best [list $count $worst]
+    }
+  }
+  set count [lindex $best 0]
+  while {[llength [delay_chain $group]] > $count} {
+    remove_group_delay $group
+  }
+  while {[llength [delay_chain $group]] < $count} {
+    add_group_delay $group
+  }
+  dict set balance_counts $group [list $present $count]
+}
+set after_figures [group_figures]
+foreach group [lsort [dict keys $group_of_pin]] {
+  set target [expr {[string match banks_* $group] ? "tile_first" : "tile_mean"}]
+  lassign [dict get $balance_counts $group] present count
+  puts $balance [format "%-12s %6d %6d %9.1f %9.1f %9.1f %9.1f" $group $present $count \
+    [expr {[dict get $figures slow $group] - [dict get $figures slow $target]}] \
+    [expr {[dict get $figures fast $group] - [dict get $figures fast $target]}] \
+    [expr {[dict get $after_figures slow $group] - [dict get $after_figures slow $target]}] \
+    [expr {[dict get $after_figures fast $group] - [dict get $after_figures fast $target]}]]
+}
+close $balance
+puts [exec cat $top_dir/6_eco_clock_balance.rpt]
+
 # Slew and capacitance first: the route stage left input pins up to 70 ps over the 320 ps limit, at input
 # buffers far from their ports and on one net of high fanout. Where a net's global route does not reach all
 # its pins (RSZ-0074), the repair runs on placement estimates instead, and the extracted wires are read again.
@@ -122,6 +307,13 @@ proc unroute_nets {insts skip_clocks} {
 }
 set rerouted [unroute_nets $changed 0]
 incr rerouted [unroute_nets $neighbours 1]
+foreach name [lsort -unique $touched_clock_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
 puts "eco: [llength $changed] cells new, resized or moved, [llength $neighbours] beside them, $rerouted nets\
   unrouted"
 

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_top_constraints
 set_propagated_clock [all_clocks]
 apply_dont_use
+keep_crossings_straight
 set block [ord::get_db_block]
 
 # Global routing

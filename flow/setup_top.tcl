@@ -260,3 +260,32 @@ proc write_routed_reports {spef_name stage} {
   write_top_summary $top_dir/${stage}_summary.rpt
   puts [exec cat $top_dir/${stage}_summary.rpt]
 }
+
+# Straight crossings
+# A net that joins two facing tile pins across a channel keeps its one straight segment: the resizer may not
+# buffer or resize it. The bank inputs' hold buffers then go on the strip side of the south tiles'
+# feedthrough, not in the middle channel, and no repair puts a buffer between two tiles.
+proc keep_crossings_straight {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {round(12.0 * $dbu)}]
+  set count 0
+  foreach net [$block getNets] {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 2 || [llength [$net getBTerms]]} continue
+    lassign $iterms first second
+    if {[[[$first getInst] getMaster] getName] ne "qra_tile" ||
+        [[[$second getInst] getMaster] getName] ne "qra_tile"} continue
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set dx [expr {abs(([$a xMin] + [$a xMax]) - ([$b xMin] + [$b xMax])) / 2}]
+    set dy [expr {abs(([$a yMin] + [$a yMax]) - ([$b yMin] + [$b yMax])) / 2}]
+    if {max($dx, $dy) > $reach} continue
+    $net setDoNotTouch 1
+    incr count
+  }
+  if {!$count} {
+    error "no net between facing tile pins was found"
+  }
+  puts "straight crossings: $count nets between facing tile pins kept from the resizer"
+}
