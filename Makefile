@@ -47,7 +47,7 @@ early-top: build/qra_top/synth.v
 signoff-tile: tile-finish
 	signoff run signoff/qra_tile.toml -j $(THREADS)
 
-signoff-top: top-gds bumps-check
+signoff-top: top-gds bumps-check top-report
 	signoff run signoff/qra_top.toml -j $(THREADS)
 
 own-checks: tile-finish top-gds

@@ -237,6 +237,8 @@ if {[catch {repair_design -slew_margin 5 -cap_margin 5} message]} {
     read_spef -corner $corner $top_dir/5_3_route.spef
   }
 }
+# Margins of 5 ps each. Hold at FF read the same here as at sign-off on the second layout pass (+6.9 ps), and
+# the Vt swap after this stage takes setup the rest of the way, with the reference-register offset added.
 if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal} message]} {
   puts "eco: setup repair stopped ($message); repairing again without buffering"
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_buffering

@@ -289,3 +289,29 @@ proc keep_crossings_straight {} {
   }
   puts "straight crossings: $count nets between facing tile pins kept from the resizer"
 }
+
+# Reference-register offsets
+# The port budgets count from the register nearest the clock's mean arrival at every corner loaded, and sign-off
+# loads one corner a session. With slow and fast loaded, a stage picks a compromise register. The offset at a
+# corner is how much later that corner's own mean is than the compromise register, in ps, over both clocks: an
+# input path reads that much better here than at sign-off. On the second layout pass it was 15.4 ps at SS.
+proc reference_offsets {} {
+  sta::worst_slack -max
+  set keys [array names ::clock_arrival::chosen]
+  if {![llength $keys]} {
+    error "the constraints set no port budget against a reference register"
+  }
+  set offsets {}
+  foreach key $keys {
+    regexp {^([^,]+),} $key -> clock
+    set pin $::clock_arrival::chosen($key)
+    set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+    foreach corner {slow fast} {
+      set offset [expr {[mean_clock_arrival $clock $corner] - [dict get $arrivals $corner] * 1e12}]
+      if {![dict exists $offsets $corner] || $offset > [dict get $offsets $corner]} {
+        dict set offsets $corner $offset
+      }
+    }
+  }
+  return $offsets
+}

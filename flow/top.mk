@@ -11,9 +11,9 @@ YOSYS ?= yosys
 TILE_VIEWS ?= build/qra_tile
 TILE_ABSTRACT := $(TILE_VIEWS)/qra_tile.lef $(TILE_VIEWS)/qra_tile_slow.lib $(TILE_VIEWS)/qra_tile_fast.lib
 TOP_VIEWS := TOP_DIR=$(TOP_DIR) TILE_LEF=$(TILE_VIEWS)/qra_tile.lef TILE_LIB_SLOW=$(TILE_VIEWS)/qra_tile_slow.lib \
-	TILE_LIB_FAST=$(TILE_VIEWS)/qra_tile_fast.lib
+	TILE_LIB_FAST=$(TILE_VIEWS)/qra_tile_fast.lib TILE_LIB_TYPICAL=$(TILE_VIEWS)/qra_tile_typical.lib
 
-.PHONY: top-synth top-floorplan top-place top-scan top-cts top-groute top-route top-eco top-vt top-gds top-signoff bumps-check check-top top-clean
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-groute top-route top-eco top-vt top-report top-gds top-signoff bumps-check check-top top-clean
 
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/2_4_pdn.odb
@@ -25,6 +25,11 @@ top-route: $(TOP_DIR)/5_3_route.odb
 top-eco: $(TOP_DIR)/6_eco.odb
 top-vt: $(TOP_DIR)/final.odb $(TOP_DIR)/final.png
 top-gds: $(TOP_DIR)/final.gds
+
+# Final timing in one session a mode and corner, as sign-off reads it
+TOP_REPORTS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(TOP_DIR)/8_report_$(mode)_$(corner).rpt))
+top-report: $(TOP_REPORTS)
+	cat $(TOP_REPORTS)
 
 # Each stage writes its log, and a failed stage prints the end of it.
 define top_stage
@@ -72,6 +77,9 @@ $(TOP_DIR)/6_eco.odb: flow/eco_top.tcl $(TOP_SETUP) constraints/qra_top.func.sdc
 # The Vt swap writes the final database with final.def, final.v and final.spef.
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def &: flow/vt_top.tcl $(TOP_SETUP) constraints/qra_top.func.sdc $(TOP_DIR)/6_eco.odb
 	$(call top_stage,$(TOP_OPENROAD) flow/vt_top.tcl,7_vt)
+
+$(TOP_DIR)/8_report_%.rpt: flow/report_top.tcl $(TOP_SETUP) constraints/qra_top.func.sdc constraints/qra_top.shift.sdc $(TOP_DIR)/final.odb
+	$(call top_stage,env REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) $(TOP_OPENROAD) flow/report_top.tcl,8_report_$*)
 
 $(TOP_DIR)/final.png: flow/picture.py $(TOP_DIR)/final.def
 	$(PYTHON_EXE) flow/picture.py $(TOP_DIR)/final.def $@

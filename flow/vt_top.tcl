@@ -22,9 +22,10 @@ set block [ord::get_db_block]
 write_top_summary $top_dir/7_vt_before.rpt
 puts [exec cat $top_dir/7_vt_before.rpt]
 
-# Setup margin in ps: paths under it are swapped. Sign-off read an input path 12 ps worse than this stage did
-# (s_axis_row_tdata[130] into the early west_north group), so 10 ps was not enough.
-set setup_margin 20.0
+# Setup margin in ps: paths under it are swapped. Sign-off reads input paths worse by the reference-register
+# offset at SS (15.4 ps on the second layout pass), and 5 ps covers what is left between the two timers.
+set setup_margin [expr {5.0 + max(0.0, [dict get [reference_offsets] slow])}]
+puts [format "vt: setup margin %.1f ps" $setup_margin]
 # Hold floor in ps at FF: a swap that takes an endpoint's hold slack below it is undone.
 set hold_floor 5.0
 
