@@ -40,7 +40,7 @@ The status column says which findings have reached that point, and reads
        and the chain carries 26 bits.
      - The tile's assertion against double claims, held in all bench runs.
        Bench run workload has rising-pass launches.
-     - passes in every bench run at c1889e8
+     - closed: passes in every bench run of top-signoff-4 (15 of 15, bfae776)
    * - 2
      - Rows of a staircase ran one after another. A child's row leading at
        column ``t`` waited about 67 cycles for row ``t-1``'s pass ``t`` and
@@ -55,7 +55,8 @@ The status column says which findings have reached that point, and reads
        schedule model sizes the row table before the sequencer RTL.
      - The schedule model run on the bench workload, then bench run workload
        (``row_cycles`` against the target).
-     - passes: 10.05 cycles per row in the model, 10.29 in bench run workload at c1889e8
+     - closed: 10.05 cycles per row in the model, 10.29 in bench run
+       workload (top-signoff-4, bfae776)
    * - 3
      - Backpressure that stopped all issue could lose a residual or deadlock.
        A row whose next pass was booked came out of the rotator after egress
@@ -67,7 +68,7 @@ The status column says which findings have reached that point, and reads
        the admission of new rows and frontals and the egress reads.
      - Bench run stalls, with the tile's assertion that no occupied residual
        entry is written.
-     - passes in bench run stalls at c1889e8
+     - closed: passes in bench run stalls (top-signoff-4, bfae776)
    * - 4
      - The row table and the residual buffer were too small. At 12 cycles per
        row a model had 37 active rows on average and 19 to 22 waiting at
@@ -77,7 +78,8 @@ The status column says which findings have reached that point, and reads
        the loop and 16 parked. The residual loop equals the R read-to-read
        gap, so a row that follows another does not wait.
      - The schedule model's occupancy figures, and bench run workload.
-     - passes: peak 39 rows and 16 parked in the model, bench run workload at c1889e8
+     - closed: peak 39 rows and 16 parked in the model, bench run workload
+       (top-signoff-4, bfae776)
    * - 5
      - The top's chains could not hold its flops. With one chain kept to the
        fabric domain (at most 350 flops), 3,750 core flops were left for five
@@ -86,10 +88,10 @@ The status column says which findings have reached that point, and reads
      - One top chain holds the fabric flops and then core flops behind a
        lockup latch. Deep storage moved into the tiles, and the top's flops
        are budgeted at 3,850 of 4,200.
-     - The scan shift simulation through each chain, and the CI check of
-       chain lengths.
-     - open: the scan shift passes through all six top chains (at most 647 flops) on the ECO netlist of
-       top-eco-2, and the top's chain lengths are checked by make check-top, which CI does not run
+     - The scan shift simulation through each chain, and the scan stage,
+       which stops when the flops do not fit six chains of 700.
+     - closed: ``make scan-shift-top`` passes all six chains, at most 647
+       flops (top-signoff-4, bfae776). CI checks only the tile's chains.
    * - 6
      - A core reset alone in mid-frontal broke the stream framing. Rows 0 to
        9 were taken, the reset pulsed, and row 10 was taken as a first row
@@ -102,7 +104,7 @@ The status column says which findings have reached that point, and reads
        what is lost.
      - Bench run core_reset, with an access in the first cycle after the
        reset ends.
-     - passes in bench run core_reset at c1889e8
+     - closed: passes in bench run core_reset (top-signoff-4, bfae776)
    * - 7
      - The egress sent bank halves that no pass had written as the
        lower triangle. ``R[8][5]`` and ``R[9][5]`` lie in a word of bank 5
@@ -112,14 +114,14 @@ The status column says which findings have reached that point, and reads
        that no row reached.
      - Bench run short_frontal, which compares whole blocks with fewer rows
        than columns.
-     - passes in bench run short_frontal at c1889e8
+     - closed: passes in bench run short_frontal (top-signoff-4, bfae776)
    * - 8
      - Passes ``2m`` and ``2m+1`` share a bank word, and the issue rules let
        one wave read it in the cycle another wrote the other half.
      - minor
      - The word rule of the sequencer forbids it, and the bank model flags it.
      - The bank model's check, in all bench runs.
-     - passes in every bench run at c1889e8
+     - closed: passes in every bench run of top-signoff-4 (15 of 15, bfae776)
    * - 9
      - A short fabric reset could leave a stale acknowledge in a register
        handshake, so a write in the first cycle after the reset ended OKAY
@@ -129,28 +131,31 @@ The status column says which findings have reached that point, and reads
        HREADYOUT low on a core-side access until the handshake is idle.
      - Bench run fabric_reset, with a fabric reset during a write and a write
        in the first cycle after it.
-     - passes in bench run fabric_reset at c1889e8
+     - closed: passes in bench run fabric_reset (top-signoff-4, bfae776)
    * - 10
      - The top outline was 2.9:1, not about 2.7:1.
      - minor
      - The outline is about 733 by 271 um, with a 70 um south strip.
-     - The floorplan check in CI.
-     - open: make check-top passes on top-place-3 (750 by 277 um, 2.705:1), but CI does not place the top
+     - The top's floorplan check, ``make check-top``, which CI does not run
+       because CI places only the tile.
+     - closed: passes on top-place-3 (3f2e5ec), 750.16 by 277.29 um,
+       2.705:1
    * - 11
      - All the bank's pins are on its ``x = 0`` edge in M4, so an upright
        bank cannot face its tile.
      - minor
      - Banks stand in pairs, one MY and one R0, with their pin edges facing a
        shared gap.
-     - The floorplan check of macro orientation in CI.
-     - open: as finding 10
+     - The orientation and bank-pair rules of ``make check-top``.
+     - closed: passes on top-place-3 (3f2e5ec), 8 bank pairs facing their
+       gap
    * - 12
      - A 0.144 um pin pitch is not on the M6 track grid.
      - minor
      - Pins are at 0.144 um on M4 and 0.192 um on M6.
      - The pin placement and the straight-crossing script.
-     - open: the crossing check fails on top-eco-2, with 7,770 of 7,784 hops and 727 of 904 bank
-       crossings straight
+     - open: the crossing check fails on top-vt-2 (bfae776), and 14 of its
+       misses are hops that jog at M6 pins
    * - 13
      - A core reset between the two beats of a row left the ingress pairing
        each later beat 1 with the next row's beat 0, so all later rows were
@@ -160,7 +165,7 @@ The status column says which findings have reached that point, and reads
        reset the ingress discards beats until a beat with that bit and pairs
        from it.
      - Bench run core_reset
-     - passes in bench run core_reset at c1889e8
+     - closed: passes in bench run core_reset (top-signoff-4, bfae776)
    * - 14
      - An AHB access in the first ``hclk`` cycle after ``hresetn`` rose was
        lost, because the slave's reset passed a synchroniser and still held
@@ -169,7 +174,7 @@ The status column says which findings have reached that point, and reads
      - ``hresetn`` must be released synchronously to ``hclk`` and resets the
        slave directly. The core sees it through a synchroniser.
      - Bench run fabric_reset
-     - passes in bench run fabric_reset at c1889e8
+     - closed: passes in bench run fabric_reset (top-signoff-4, bfae776)
    * - 15
      - A core reset of two ``clk`` cycles, shorter than one ``hclk`` period,
        cleared only the core half of a handshake, so a waiting write could be
@@ -179,7 +184,7 @@ The status column says which findings have reached that point, and reads
        cleared until the other domain has acknowledged it, and a waiting
        access ends with ERROR.
      - Bench run fabric_reset
-     - passes in bench run fabric_reset at c1889e8
+     - closed: passes in bench run fabric_reset (top-signoff-4, bfae776)
    * - 16
      - After the egress moved to one wave per R row, the specification still
        described one wave per bank word, so a bench written from it would
@@ -188,7 +193,7 @@ The status column says which findings have reached that point, and reads
      - The egress passage and the throughput figures now describe one wave
        per R row and the costs that follow.
      - The specification, Egress reads and Throughput
-     - fixed in the specification
+     - closed in the specification. No bench run counts EGRESS launches.
    * - 17
      - With the ingress taking a row every four cycles, the model gives 8.59
        to 8.72 cycles per row at 12 tiles and the RTL 8.31 to 8.92 over four
@@ -197,7 +202,8 @@ The status column says which findings have reached that point, and reads
      - ``TILES`` is 16, where the model gives 10.5 and the bench 10.29 against
        12. A 12-tile build would start the ingress check a cycle earlier.
      - Bench run workload
-     - passes at 16 tiles; the 12-tile margin stays open
+     - closed at 16 tiles (top-signoff-4, bfae776). No 12-tile build
+       exists, so that margin is not tested.
    * - 18
      - A core reset between beat 0 and beat 1 of a row, with the start bit set
        on beat 1, made the ingress take beat 1 as a start beat and splice
@@ -206,7 +212,8 @@ The status column says which findings have reached that point, and reads
      - The start bit must be 0 on beat 1, and only the other beat-1 TUSER bits
        are ignored.
      - Bench run core_reset (reset between the beats)
-     - passes in bench run core_reset at d6d9621; the cases keep bit 4 low on beat 1
+     - closed: passes in bench run core_reset (top-signoff-4, bfae776), whose
+       cases keep bit 4 low on beat 1
    * - 19
      - STATUS busy read 0 while the ingress held beat 0 of a row and nothing
        else was in flight, against the interface's wording.
@@ -214,7 +221,8 @@ The status column says which findings have reached that point, and reads
      - The interface now says that a row waiting at the ingress does not set
        busy.
      - Bench run registers
-     - fixed in the interface
+     - open: fixed in the interface, but no bench run reads STATUS while
+       only a row is waiting at the ingress
 
 The design review of the plan also checked and found sound the pass counts and
 the order argument for bit exactness, the bank addressing of 16 slots by 8

@@ -3,156 +3,393 @@ Camaqua-QRA integration notes
 ==============================
 
 The SoC carries one Camaqua-QRA, placed as the hardened top level
-``qra_top``. It is a rectangle of about 733 by 271 um that contains
-``TILES`` copies of the hardened rotation tile ``qra_tile`` and ``TILES`` R
-banks. It sits between the Jacobian builder and DMA, which send rows and take
-R blocks on the two streams, and the fabric, which reaches its registers over
-AHB-Lite. The ports and their behaviour are given in the interface
-specification, and the design in the specification.
+``qra_top``, a rectangle of 750.156 by 277.290 um. It contains 16 copies of the
+hardened rotation tile ``qra_tile`` in two rows of eight, 16 R banks in a strip
+along the south edge, and the AHB-Lite slave, ingress, sequencer and egress in
+the west and south strips. Rows arrive from the Jacobian builder and R blocks
+leave to the DMA on two AXI4-Stream ports of the core clock, and the fabric
+reaches the registers over AHB-Lite. The ports and their behaviour are given in
+the interface specification, and the design in the specification.
+
+The block is not signed off. Both levels give SIGNOFF PASS, but two of the
+project's own checks still fail (see Known limits). Measured figures name the
+run and commit that gave them, and the run records keep the reports.
 
 Hand-off views
 ==============
 
-The Makefile builds all views from the repository and the installed tools.
+``make handoff`` builds the views from the repository and the installed tools
+and writes them into ``build/handoff`` with a manifest. The tile is built by
+``make tile-finish`` and the top by ``make top-gds``, from the committed
+scripts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 16 58
+   :widths: 18 12 70
 
    * - View
      - Level
-     - Content
+     - Content and how it is made
    * - LEF
      - ``qra_tile``
-     - abstract with pins on M4, M5 and M6 and supply pins on M6
-       (``build/qra_tile/qra_tile.lef``)
+     - Abstract written from the routed tile. Every layer from M1 to M6 is
+       blocked over the whole tile, so the top routes only in the channels and
+       on M7. Signal pins are on M4, M5 and M6, supply pins on M6.
    * - Liberty
      - ``qra_tile``
-     - timing models at the slow (SS, 0.63 V, 100 C), fast (FF) and typical
-       corners (``build/qra_tile/qra_tile_slow.lib``, ``_fast`` and
-       ``_typical``)
+     - One timing model for each of SS, TT and FF, each written in its own
+       session with only that corner's libraries loaded. With several corners
+       loaded the model writer gives every view the slow corner's clock to
+       output, which would hide hold misses at the top. The models are written
+       without a driving cell on any input, the clock port included, because
+       the writer would add that cell's delay (about 25 ps) to every arc.
    * - Pin order
-     - both
-     - the order of pins along each edge of the tile and of the top, as
-       placed by the pin scripts
-   * - GDS
-     - ``qra_top``
-     - the full layout with the tiles and banks merged
-       (``build/qra_top/final.gds``)
+     - ``qra_tile``
+     - One line a signal port with its edge, layer and centre in um, edge by
+       edge counterclockwise from the west and in order along each edge
+       (1,474 ports).
    * - Netlists
      - both
-     - the routed Verilog netlist of each level
+     - The routed Verilog netlist of each level. The top's comes from the
+       Vt-swap stage, the last stage that changes cells.
    * - SPEF
      - both
-     - parasitics of each level at each corner
+     - Parasitics of each level. The kit has one set of extraction rules, so
+       each level has one SPEF, which is read into every timing corner.
    * - SDC
      - both
-     - the constraints by mode, ``func`` and ``shift``, from
-       ``constraints/``
+     - Constraints of the modes ``func`` and ``shift`` for each level.
+   * - GDS
+     - ``qra_top``
+     - The full layout, with the kit's cells and the tile's own layout merged
+       in. The banks stay as empty cells of the kit's macro
+       ``fakeregfile_128x64``, whose abstract is the kit's LEF.
+   * - Scan chains
+     - both
+     - Each chain in shift order with the parity of every flop, traced again
+       through the routed netlist.
 
-The tile's Liberty is written from an SDC without a driving cell on the clock
-port, because the timing-model writer would otherwise add that cell's delay to
-each arc. Timing that involves a bank rests on the kit's typical-only model
-of the macro and is an estimate.
+Timing that involves a bank rests on the kit's typical-only model of the
+macro, taken with a 10% derate, and is an estimate.
 
-Clocks
-======
+Clocks and modes
+================
 
-``clk`` must be the LPDDR5X-8533 clock divided by eight, delivered at the
-block's port as the divided clock itself and not as a faster clock with an
-enable. The Jacobian builder and the DMA run on the same clock, so the streams
-need no FIFO. ``hclk`` is the 500 MHz fabric clock and has no phase relation
-to ``clk``.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 18 40
 
-In shift mode both clocks must be driven with the same 100 MHz waveform. One
-of the top's chains runs from fabric flops into core flops through a lockup
-latch, which absorbs the skew between the two trees but not a different
-waveform.
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk``
+     - LPDDR5X-8533 clock divided by eight
+     - 0.9375 ns
+     - tiles, banks, streams, sequencer
+   * - ``hclk``
+     - fabric clock, asynchronous to ``clk``
+     - 2.0 ns
+     - AHB-Lite slave and its registers
 
-Clock insertion delay
-=====================
+``clk`` must arrive at the port as the divided clock itself, not as a faster
+clock with an enable. The Jacobian builder and the DMA run on the same clock,
+so the streams need no FIFO. Every crossing between ``clk`` and ``hclk`` is
+inside the block, through two-flop synchronisers or held-data handshakes.
 
-The stream budgets count from the mean arrival of ``clk`` at the block's port
-registers. For those budgets to hold at the chip level, the Jacobian builder's
-and the DMA's stream registers must see ``clk`` at about the same time. The
-block keeps its insertion delay, from the ``clk`` port to any register, within
-the specification's target of 595 ps, and the chip's clock tree should feed the
-neighbours' registers with the same latency. The estimate is about 480 ps, and
-the measured value is given in the README's table.
+The block has two modes. In ``func`` the ``scan_en`` port is held low. In
+``shift`` ``scan_en`` is high and both clocks must be driven with the same
+100 MHz waveform, because top chain 0 runs from ``hclk`` flops into ``clk``
+flops through a lockup latch, which absorbs the skew between the two trees but
+not a different waveform.
 
 Resets
 ======
 
-``rst_n`` resets the core domain and the tiles. It may be asserted and
-released at any time with respect to ``clk``, because it is synchronised
-inside, and it must stay low for at least two ``clk`` cycles. ``hresetn``
-resets the AHB-Lite slave. It must be released synchronously to ``hclk`` and
-stay low for at least one ``hclk`` cycle. Either reset may be applied alone.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
 
-A core reset loses the frontals in flight and cuts a block being sent. After
-one, the DMA should resend the interrupted frontal from its first row, since
-the ingress discards beats until a start of frontal. The receiver of the R
-stream should discard a block that ends without TLAST, which it can recognise
-by a start-of-block beat arriving before the TLAST it expects. The details are
-in the interface specification, section Resets.
+   * - Reset
+     - Domain
+     - Rules
+   * - ``rst_n``
+     - core and tiles
+     - Active low and asynchronous. It may be asserted and released at any
+       time with respect to ``clk`` and must stay low for at least two ``clk``
+       cycles. The core enters reset within three ``clk`` cycles of the fall
+       and leaves it within four of the rise. A core-side register access that
+       starts 12 or more ``hclk`` cycles after the rise is served normally.
+   * - ``hresetn``
+     - fabric
+     - Active low. It must stay low for at least one ``hclk`` cycle and be
+       released synchronously to ``hclk``, and it is timed like the AHB
+       inputs. An access in the first ``hclk`` cycle after the release is
+       taken.
 
-Streams
-=======
+Either reset may be applied alone. A core reset loses the frontals in flight
+and cuts a block being sent. The DMA should then resend the interrupted
+frontal from its first row, since the ingress discards beats until a start of
+frontal. The receiver of the R stream should drop a block that ends without
+TLAST, which it can recognise by a start-of-block beat arriving before the
+TLAST it expects. The interface specification, section Resets, gives the
+details. The repository says nothing about the resets during scan shift.
 
-For full rate the source must send the rows of each frontal with
-non-increasing leading columns. A child's contribution block can be sent back
-just as the egress delivered it, last row first. Any order still gives the
-same R block, only more slowly. Frontals may follow each other back to back,
-and up to eight are factored at once.
+Port budgets
+============
 
-The array saturates any entry whose value would leave the Q3.28 range. The
-Jacobian builder should choose each frontal's block exponent so that each
-column of the frontal has a norm a little below 8. R entries and residuals
-then stay in range, since rotations keep column norms. The exponent itself
-passes through unchanged.
+The specification's budgets and the project's own for the scan ports in
+``func`` are listed in the interface specification, section Port timing. Each
+port is taken as driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
 
-The R stream should keep TREADY high. Backpressure is safe at any time, but a
-paused or stalled egress holds finished blocks in their slots, and when the
-slots run out the ingress stops taking new frontals.
+Every budget counts from the mean arrival of the port's clock at the block's
+port registers, which the timer finds at each corner, and not from the edge at
+the ``clk`` port. The Jacobian builder's and the DMA's stream registers must
+therefore see ``clk`` at about the same time as the block's own registers. The
+scan data ports carry a defined value only while ``scan_en`` is high, so in
+``func`` their paths get two core periods and the chip must not use them.
 
-Power and IR drop
-=================
+Clock insertion delay and skew
+==============================
 
-The block has one supply pair, brought up on a mesh in M8 and M9. Sign-off
-models the supply as flip-chip bumps at a 50 um pitch for each rail, with
-sources on the M9 straps under each bump. The chip must provide bumps at that
-pitch over the block, or an equivalent connection to the M9 straps.
+The SoC tree must meet the block at the ``clk`` port on the west edge, on M4,
+between the banks and the south row of tiles (y = 65.724 um in the
+layout of top-vt-2). From there the block's root buffer in the west strip feeds
+two trunks, one along the bank strip and one along the middle channel, and
+each tile's own tree starts at the clock pin in the middle of its south edge.
+``hclk`` enters on the west edge near the north end (y = 272.556 um).
 
-The specification's limit of 3% static IR drop per rail is shared out as 1.0%
-inside a tile and 2.0% in the top, both counted from the bumps, with each bank
-taken at 3 mW. The drop in the package and in the chip's bump connection is
-outside this budget and must be counted separately at the chip level. Power
-figures come from the activity of the testbench's workload run and are given
-in the README.
+The specification allows at most 595 ps from the ``clk`` port to any register
+and 100 ps of skew across both levels. The project's clock-tree check adds each
+tile's own tree to the top's and applies the SDC's 5% derates, early for the
+earliest sink and late for the latest.
 
-Physical
-========
+.. list-table:: Clock latency across both levels, in ps
+   :header-rows: 1
+   :widths: 40 14 12 12 22
 
-AHB-Lite, clocks, resets and scan pins are on the west edge. Both streams are
-on the south edge, with the ingress at the west end. The block routes signals
-on M1 to M7 and power on M8 and M9, so chip-level routing must go around it.
+   * - Figure
+     - Corner
+     - Result
+     - Limit
+     - Run, commit
+   * - Rising edge, earliest to latest sink
+     - SS
+     - 445.1 to 576.0
+     - 595
+     - top-signoff-4, bfae776
+   * - Rising-edge skew
+     - SS
+     - 130.9
+     - 100
+     - top-signoff-4, bfae776
+   * - Falling edge, earliest to latest sink
+     - SS
+     - 483.1 to 624.4
+     - 595
+     - top-signoff-4, bfae776
+   * - Falling-edge skew
+     - SS
+     - 141.2
+     - 100
+     - top-signoff-4, bfae776
+   * - Rising edge, earliest to latest sink
+     - TT
+     - 367.8 to 475.4
+     - 595
+     - top-signoff-4, bfae776
+   * - Rising-edge skew
+     - TT
+     - 107.5
+     - 100
+     - top-signoff-4, bfae776
+   * - Rising edge, earliest to latest sink
+     - FF
+     - 324.0 to 424.9
+     - 595
+     - top-signoff-4, bfae776
+   * - Rising-edge skew
+     - FF
+     - 100.8
+     - 100
+     - top-signoff-4, bfae776
+   * - Insertion delay without derates (flow)
+     - SS / FF
+     - 538.1 / 398.9
+     - 595
+     - top-vt-2, bfae776
+   * - Skew without derates (flow)
+     - SS / FF
+     - 59.8 / 52.2
+     - 100
+     - top-vt-2, bfae776
+   * - Tile clock pins (flow)
+     - SS
+     - 338.0 to 356.5
+     - 30 apart
+     - top-vt-2, bfae776
+
+The earliest sinks are top registers and banks, which are clocked early on
+purpose for the banks' 50 ps of hold, and the latest is a register of tile 0's
+residual buffer.
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS, at a nominal 0.7 V. The top brings
+it in on a mesh of M8 and M9 straps 1.6 um wide at a 10 um pitch, and ties the
+tiles' M6 supply pins to it through M7 stubs. Each bank has its own denser M5
+to M7 grid down to M8.
+
+Sign-off models the supply as flip-chip bumps in a checkerboard, each rail at
+a 50 um pitch in both directions with VSS offset by half a pitch from VDD.
+That gives 90 VDD and 70 VSS bump sites over the outline. Each bump feeds the
+grid through ten source points on the two M9 straps of its net, 5 um either
+side of its centre, which both lie under a 16 um pad. The points are listed in
+the sign-off configuration's bump table, which the grid stage writes. The chip
+must provide bumps at those sites, or an equivalent connection to the M9
+straps.
+
+The specification's limit of 3% static drop per rail holds for both levels
+together, because their drops add. It is shared out as 1.0% inside a tile
+(7 mV) and 2.0% in the top (14 mV), both counted from the bumps, with each
+bank taken at its Liberty power plus the specification's 3 mW (8.9 mW in all).
+The drop in the package and in the chip's bump connection is outside this
+budget.
+
+.. list-table:: Static IR drop and power
+   :header-rows: 1
+   :widths: 40 24 12 24
+
+   * - Figure
+     - Result
+     - Limit
+     - Run, commit
+   * - Top drop, VDD
+     - 1.46%
+     - 2.0%
+     - top-signoff-4, bfae776
+   * - Top drop, VSS
+     - 1.36%
+     - 2.0%
+     - top-signoff-3, 3f2e5ec
+   * - Tile drop
+     - 0.18% (1.3 mV)
+     - 1.0%
+     - tile-signoff-2, 18e8600
+   * - Top power, bench workload
+     - 191.9 mW
+     -
+     - top-signoff-4, bfae776
+   * - Tile power, bench workload
+     - 2.33 mW
+     -
+     - tile-signoff-2, 18e8600
+
+The worst drop in the top is in the bank strip. The repository does not say
+which cells the top's power figure includes.
 
 Scan
 ====
 
-The top has 6 chains and each tile 8, with at most 700 flops in any chain.
-All of them come out to ports, which the chip's test controller connects to
-its scan routing. Shift runs at 100 MHz with ``scan_en`` high.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 30 46
 
-Open items
-==========
+   * - Level
+     - Chains
+     - Ports
+     - Flops per chain
+   * - ``qra_top``
+     - 6
+     - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - 647, 647, 647, 647, 647, 645 (top-signoff-4, bfae776)
+   * - ``qra_tile``
+     - 8 a tile
+     - ``scan_tile_in``, ``scan_tile_out``, tile ``j`` on bits ``8j+7`` to
+       ``8j``
+     - 521 or 522 (tile-signoff-3, 2c0a1af)
 
-The tile's views are built from its routed database by ``make tile-finish``:
-the LEF, the three Liberty views (each written in a session with one corner
-and without a driving cell on the clock), the pin order
-(``build/qra_tile/qra_tile.pins``), the GDS, the netlist and the SPEF. The
-tile passes sign-off on its own. The top's views come from ``make top-gds``:
-the routed database and DEF, the netlist (``final.v``), the SPEF and the GDS
-with the tiles' layout merged in and the banks as empty cells, all in
-``build/qra_top``. The README's table gives the current status of each item
-and each target.
+All chains come out to ports on the west edge, which the chip's test
+controller connects to its scan routing. Shift runs at 100 MHz with
+``scan_en`` high, as above. Top chain 0 holds the 89 fabric flops first, so
+``scan_in[0]`` is timed on ``hclk``, and then core flops behind the lockup
+latch ``scan_lockup_0``, which takes no shift position. The kit's scan flop
+has only an inverted output, so every flop in a chain inverts. The chain lists
+give each flop's parity against the bit that entered at ``scan_in``.
+
+Physical
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 14 36
+
+   * - Edge
+     - Pins
+     - Layer
+     - Placement
+   * - West
+     - AHB-Lite, ``hclk``, ``hresetn``, ``clk``, ``rst_n``, scan
+     - M4
+     - scan at the south end, ``clk`` and ``rst_n`` between the banks and
+       the south tiles, AHB-Lite at the north end
+   * - South
+     - ``s_axis_row_*``
+     - M5
+     - at the west end, 0.144 um apart
+   * - South
+     - ``m_axis_r_*``
+     - M5
+     - centred on the tile array, 0.192 um apart
+
+The west edge holds 387 signal pins and the south edge 550 (top-place-3,
+3f2e5ec). The block routes
+signals on M1 to M7 and carries power on M8 and M9, so chip-level routing must
+go around it.
+
+The channels between the tiles are 9.96 um wide and carry only the
+tile-to-tile hops. The vertical channels hold no cell rows, no M5 or M6
+straps, and therefore no rail or via stack, so the hops cross them straight on
+M4 and M6 between aligned pins. The middle channel between the two rows carries
+the north tiles' bank buses on M5, and no M5 strap stands over their span in
+each column. The east turn from tile 7 to tile 8 is the only hop routed in
+top-level metal, in the 15 um east strip. Each bank has a 1.08 um halo.
+
+Known limits
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Limit
+     - Figure
+     - Run, commit
+   * - Clock skew across both levels, with 5% derates
+     - 130.9 ps at SS, 107.5 ps at TT, 100.8 ps at FF (limit 100)
+     - top-signoff-4, bfae776
+   * - Falling-edge insertion delay at SS
+     - 624.4 ps (limit 595)
+     - top-signoff-4, bfae776
+   * - Tile tree insertion delay at SS
+     - 188 ps against its 180 ps share
+     - tile-signoff-2, 18e8600
+   * - Straight channel crossings
+     - 7,770 of 7,784 hops, 727 of 904 bank crossings
+     - top-vt-2, bfae776
+   * - DRC windows judged by sign-off
+     - 426 of 2,128
+     - top-signoff-4, bfae776
+   * - Bank timing and power
+     - typical-only model with a 10% derate, estimates
+     - every run
+   * - Bank layout in the GDS
+     - empty cells
+     - every run
+
+The 177 bank crossings that are not straight carry a hold buffer in the middle
+channel, and 14 hops jog at the west edge of their channel. The constraints
+take the mean clock arrival from a procedure of the sign-off command
+(``at_mean_arrival``), so a chip-level timing run without that command must
+give the same reference in its own way.

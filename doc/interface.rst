@@ -6,10 +6,9 @@ Seen from outside, Camaqua-QRA takes rows of frontal matrices on one
 AXI4-Stream and returns R blocks on another, both on the core clock ``clk``. A
 small AHB-Lite slave on the fabric clock ``hclk`` holds identification,
 control and status registers. Scan ports serve the top's chains and those of
-each tile. Widths are given for ``TILES = 16``, the value until the
-first synthesis sets it. The arithmetic and the order of operations are those
-of the specification, and each R block is bit-exact with the reference
-model.
+each tile. Widths are given for ``TILES = 16``. The arithmetic and the order
+of operations are those of the specification, and each R block is bit-exact
+with the reference model.
 
 Ports of ``qra_top``
 ====================

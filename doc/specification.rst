@@ -37,9 +37,11 @@ integration notes.
 Sizing parameter
 ----------------
 
-``TILES`` is written as 16 throughout this document. The first synthesis sets
-it to an even number from 12 to 16, so that ``TILES`` tiles plus the top come
-nearest 434,000 cells, which is the specification's size. The frontal width,
+``TILES`` is 16 throughout this document. The first synthesis was to set it
+to an even number from 12 to 16, so that ``TILES`` tiles plus the top come
+nearest 434,000 cells, which is the specification's size. With the RTL of
+ea6b26b a tile gave 25,394 cells and the top without its tiles and banks
+22,127, so 16 tiles come nearest (16 x 25,394 + 22,127 = 428,431). The frontal width,
 the number of banks, the floorplan columns and the throughput target all follow
 ``TILES`` and are recomputed when it changes. The value stands in the package
 ``qra_pkg``, because a hardened tile takes no parameter override.
@@ -699,8 +701,9 @@ specification's targets. With ``A`` the tile's cell area and a core margin
 ``m`` of 1.08 um (four rows) on every side, the outline follows from
 ``(W - 2m)(1.25 W - 2m) = A / 0.54``. The estimate of about 27,000 cells and
 3,900 um² gives ``W = sqrt(A / (0.54 * 1.25)) = 76 um`` without the margin and
-about 78 by 97 um with it. The sizes below use the round 76 by 95 um, and the
-synthesised area sets the final size. The tile routes on M1 to M6 and brings its supply out on M6.
+about 78 by 97 um with it. The pin counts below were worked out on the round
+76 by 95 um. The synthesised area gave the final outline of 77.88 by 97.47 um.
+The tile routes on M1 to M6 and brings its supply out on M6.
 
 .. list-table:: Tile pins at 16 tiles
    :header-rows: 1
@@ -742,9 +745,10 @@ middle channel.
 Top
 ---
 
-The top is a rectangle of about 733 by 271 um, 2.7:1 with the long side
+The top is a rectangle of 750.156 by 277.290 um, 2.71:1 with the long side
 east-west, as the specification asks. Its sizes add up as follows, with the
-same 1.08 um core margin around the whole.
+same 1.08 um core margin around the whole. Each size sits on the 0.054 um site
+and 0.27 um row grid.
 
 .. list-table::
    :header-rows: 1
@@ -754,12 +758,13 @@ same 1.08 um core margin around the whole.
      - Size
      - Made of
    * - East-west
-     - 733 um
-     - west strip 40, eight tile columns of 76, seven channels of 10, east
-       strip 15
+     - 750.156 um
+     - margins 2.16, west strip 40.014, eight tile columns of 77.88, seven
+       channels of 9.99, east strip 15.012
    * - North-south
-     - 270 um
-     - bank strip 70, south tiles 95, middle channel 10, north tiles 95
+     - 277.290 um
+     - margins 2.16, bank strip 70.2, south tiles 97.47, middle channel 9.99,
+       north tiles 97.47
 
 The tiles sit in two rows of ``TILES/2``. The south row holds tiles 0 to 7 from
 west to east, and the north row holds tiles 8 to 15 from east to west, each
@@ -787,8 +792,9 @@ south edge, the ingress at its west end.
 
 The top routes signals on M1 to M7. M8 and M9 carry the power mesh, tied to
 the tiles' M6 supply pins through M7 stubs. The supply is modelled as
-flip-chip bumps at a 50 um pitch for each rail, about 14 by 5 over the outline,
-given to sign-off as sources on the M9 straps under each bump.
+flip-chip bumps at a 50 um pitch for each rail, VSS offset from VDD by half a
+pitch, which gives 90 VDD and 70 VSS sites over the outline. They are given to
+sign-off as sources on the M9 straps under each bump.
 
 Below the mesh, M5 straps at a 5.4 um pitch feed the cell rails, and M6 and M7
 straps join them to M8. Three places get a different grid.
