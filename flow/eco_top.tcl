@@ -222,8 +222,8 @@ foreach group [lsort [dict keys $group_of_pin]] {
 close $balance
 puts [exec cat $top_dir/6_eco_clock_balance.rpt]
 
-# Slew and capacitance first: the route stage left input pins up to 70 ps over the 320 ps limit, at input
-# buffers far from their ports and on one net of high fanout. Where a net's global route does not reach all
+# Slew and capacitance first: the route stage can leave input pins over the 320 ps limit, at input buffers
+# far from their ports and on nets of high fanout. Where a net's global route does not reach all
 # its pins (RSZ-0074), the repair runs on placement estimates instead, and the extracted wires are read again.
 if {[catch {repair_design -slew_margin 5 -cap_margin 5} message]} {
   puts "eco: slew repair on global routes stopped ($message); repairing on placement estimates"

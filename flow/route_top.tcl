@@ -18,8 +18,8 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -congestion_report_file $top_dir/5_2_route_congestion.rpt -verbose
 
 # Detailed routing
-# The router stops after its sixth pass. On this design the count fell to 40 M5 markers by the fifth, and the
-# passes after it took eight minutes each without clearing them, so the ECO stage reroutes the nets they name.
+# The router stops after its sixth pass, because later passes took eight minutes each on the first layout
+# without clearing the last markers. The ECO stage reroutes any net a marker names.
 detailed_route -output_drc $top_dir/5_route_drc.rpt -droute_end_iter 6 -verbose 1
 if {![design_is_routed]} {
   error "detailed routing left open nets"

@@ -1,4 +1,4 @@
-# qra_tile from RTL to placement, one database per stage
+# qra_tile from RTL to GDS and views, one database per stage
 
 TILE_DIR := build/qra_tile
 TILE_LOGS := $(TILE_DIR)/logs

@@ -1,4 +1,4 @@
-# qra_top from RTL to placement, one database per stage
+# qra_top from RTL to GDS, one database per stage
 
 TOP_DIR := build/qra_top
 TOP_LOGS := $(TOP_DIR)/logs
