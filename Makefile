@@ -11,6 +11,7 @@ all: tile-finish top-gds
 
 -include flow/tile.mk
 -include flow/top.mk
+include flow/handoff.mk
 include tools/checks.mk
 include tools/scan.mk
 include tools/levels.mk

@@ -43,6 +43,9 @@ scripts.
        output, which would hide hold misses at the top. The models are written
        without a driving cell on any input, the clock port included, because
        the writer would add that cell's delay (about 25 ps) to every arc.
+       Setup checks are taken with a 320 ps input edge (the slew limit) and
+       hold checks with an ideal one, and every check is measured again with
+       the 5% derates and raised where that reads larger.
    * - Pin order
      - ``qra_tile``
      - One line a signal port with its edge, layer and centre in um, edge by
@@ -62,12 +65,21 @@ scripts.
    * - GDS
      - ``qra_top``
      - The full layout, with the kit's cells and the tile's own layout merged
-       in. The banks stay as empty cells of the kit's macro
-       ``fakeregfile_128x64``, whose abstract is the kit's LEF.
+       in. The kit's macro ``fakeregfile_128x64`` has no layout, so each bank
+       cell carries the kit's abstract (outline, pins and labels).
    * - Scan chains
      - both
      - Each chain in shift order with the parity of every flop, traced again
        through the routed netlist.
+
+The views were timed against the flat netlists on every tile-to-tile hop in
+``func`` mode (``make view-check``). Setup through the views is never better
+than flat, by 18.5 ps at SS and 11.2 ps at FF on the worst hop. Hold through
+the views still reads 14.5 to 17.1 ps better than flat at SS and 8.1 to 9.3 ps
+at FF, because a scalar model has one clock-to-output arc, taken from the late
+arrival, for hold launch as well. The hops keep a flat hold slack of +64.2 ps
+at FF, and a path between the top and a tile pin should keep about 20 ps of
+hold margin through the view.
 
 Timing that involves a bank rests on the kit's typical-only model of the
 macro, taken with a 10% derate, and is an estimate.

@@ -6,6 +6,12 @@ source [file join [file dirname [info script]] common.tcl]
 # corner's clock to output, which would hide hold misses at the top.
 set corner $::env(VIEW_CORNER)
 set process [dict get {slow SS typical TT fast FF} $corner]
+set view_dir $build_dir
+set view_report $report_dir/view_$corner.txt
+if {[info exists ::env(VIEW_DIR)]} {
+    set view_dir [file normalize $::env(VIEW_DIR)]
+    set view_report $view_dir/view_$corner.txt
+}
 
 read_db $build_dir/final.odb
 set_thread_count $threads
@@ -20,5 +26,76 @@ set ::env(TILE_TIMING_VIEW) 1
 set ::clock_tree_built 1
 read_tile_constraints func
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
-report_checks -path_delay min_max -format end -digits 1 > $report_dir/view_$corner.txt
+# Input slews
+# The view's checks are scalars and cannot follow the slew that the top delivers. Setup is taken with the
+# sign-off's slowest legal edge (320 ps) and hold with an ideal one, so each check holds for any slew at the
+# pin. The east turn alone reaches tile 8 with about 260 ps at SS.
+set data_inputs [all_inputs -no_clocks]
+set_input_transition -max 320 $data_inputs
+set_input_transition -min 0 $data_inputs
+
+set lib_file $view_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
+report_checks -path_delay min_max -format end -digits 1 > $view_report
+
+# Checks with on-chip variation
+# write_timing_model sets the derates aside, and the top derates only the view's arcs, never its checks. A
+# hold check would then miss 5% of the tile's clock latency and of its input path (about 17 ps at FF on the
+# short hops). Each check is measured again with the derates, from the input's own arrival, and the larger
+# value is written over the model's.
+set_clock_uncertainty 0 [get_clocks clk]
+set_false_path -to [all_outputs]
+set period [get_property [get_clocks clk] period]
+set measured {}
+foreach port [get_ports $data_inputs] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+        foreach {check path_delay} {setup max hold min} {
+            set path_ends [find_timing_paths -${edge}_from $port -path_delay $path_delay \
+                -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $path_ends] == 0} continue
+            set path_end [lindex $path_ends 0]
+            set slack [get_property $path_end slack]
+            set input_arrival [get_property [lindex [get_property $path_end points] 0] arrival]
+            if {$check eq "setup"} {
+                set margin [expr {$period - $input_arrival - $slack}]
+            } else {
+                set margin [expr {$input_arrival - $slack}]
+            }
+            dict set measured $name $check $edge $margin
+        }
+    }
+}
+
+set model [open $lib_file]
+set lines [split [read $model] \n]
+close $model
+set pin ""
+set check ""
+set edge ""
+set raised 0
+set kept 0
+set written {}
+foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
+        set check ""
+    } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+    } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
+        if {![dict exists $measured $pin $check $edge]} {
+            error "$pin $edge $check is in the model but was not measured"
+        }
+        set margin [dict get $measured $pin $check $edge]
+        if {$margin > $value} {
+            set line [format "%s%.5f%s" $head $margin $tail]
+            incr raised
+        } else {
+            incr kept
+        }
+    }
+    lappend written $line
+}
+set model [open $lib_file w]
+puts -nonewline $model [join $written \n]
+close $model
+puts "checks with derates: $raised raised, $kept kept from the model"

@@ -36,8 +36,14 @@ set sdc_file [require_file $project_root/constraints/qra_top.$mode.sdc]
 # Views written by sign-off, or the flow's own when named
 set signoff_dir $project_root/build/signoff
 set top_netlist [require_file [setting FLAT_TOP_NETLIST $signoff_dir/qra_top/layout/final.v]]
-set tile_netlist [require_file [setting FLAT_TILE_NETLIST $signoff_dir/qra_tile/layout/final.v]]
-set tile_spef [require_file [setting FLAT_TILE_SPEF $signoff_dir/qra_tile/parasitics/$process.spef]]
+# FLAT_TILE_LIB times the tiles through their Liberty view instead, to hold the view against the flat run.
+set tile_lib [setting FLAT_TILE_LIB ""]
+if {$tile_lib eq ""} {
+  set tile_netlist [require_file [setting FLAT_TILE_NETLIST $signoff_dir/qra_tile/layout/final.v]]
+  set tile_spef [require_file [setting FLAT_TILE_SPEF $signoff_dir/qra_tile/parasitics/$process.spef]]
+} else {
+  require_file $tile_lib
+}
 # A top placed but not yet routed has no SPEF. FLAT_TOP_SPEF=none times its nets as ideal wires and says so.
 set top_spef [setting FLAT_TOP_SPEF $signoff_dir/qra_top/parasitics/$process.spef]
 if {$top_spef ne "none"} {
@@ -50,11 +56,16 @@ foreach lib [corner_libraries $process] {
   read_liberty $lib
 }
 read_liberty [require_file $lib_dir/fakeregfile_128x64.lib]
+if {$tile_lib ne ""} {
+  read_liberty $tile_lib
+}
 
 # Both netlists, linked flat
 # The tile is read last so that its netlist replaces any empty qra_tile module in the top's.
 read_verilog $top_netlist
-read_verilog $tile_netlist
+if {$tile_lib eq ""} {
+  read_verilog $tile_netlist
+}
 link_design qra_top
 
 # Tile copies by index
@@ -75,8 +86,10 @@ if {$tile_count < 2 || $tile_count % 2} {
 if {$top_spef ne "none"} {
   read_spef $top_spef
 }
-dict for {index cell} $tiles {
-  read_spef -path [get_full_name $cell] $tile_spef
+if {$tile_lib eq ""} {
+  dict for {index cell} $tiles {
+    read_spef -path [get_full_name $cell] $tile_spef
+  }
 }
 
 # A SPEF whose names miss the netlist only warns, so the annotation is counted. An input port that drives
@@ -99,9 +112,18 @@ foreach line [lrange [split $section \n] 1 end] {
     incr unloaded
     continue
   }
+  # With tile views, the north row's feedthrough outputs drive nothing in the top either.
+  set pin [get_pins -quiet $driver]
+  if {$tile_lib ne "" && $pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] < 2} {
+      incr unloaded
+      continue
+    }
+  }
   incr unannotated
 }
-puts "parasitics: $unannotated drivers unannotated, $partial partially, $unloaded input ports without loads left out"
+puts "parasitics: $unannotated drivers unannotated, $partial partially, $unloaded ports and pins without loads left out"
 if {$top_spef ne "none" && $unannotated > 0} {
   fail "$unannotated drivers have no parasitics"
 }
@@ -149,7 +171,11 @@ proc hop_path {from_pins path_delay} {
 set east_hop [expr {$tile_count / 2 - 1}]
 set problems {}
 set worst {setup {} hold {}}
-puts "flat hops, mode $mode, corner $corner ($process), $tile_count tiles"
+if {$tile_lib eq ""} {
+  puts "flat hops, mode $mode, corner $corner ($process), $tile_count tiles"
+} else {
+  puts "hops through the tile view [file tail $tile_lib], mode $mode, corner $corner ($process), $tile_count tiles"
+}
 puts [format "%-9s %12s %12s" hop "setup (ps)" "hold (ps)"]
 
 for {set index 0} {$index < $tile_count - 1} {incr index} {

@@ -1,6 +1,6 @@
 # Checks across the tile and top levels
 
-.PHONY: levels flat-timing crossings-straight level-cells clock-tree
+.PHONY: levels flat-timing crossings-straight level-cells clock-tree view-check
 
 LEVELS_DIR ?= build/levels
 LEVEL_STA := sta -no_init -exit
@@ -26,6 +26,16 @@ flat-timing-%:
 	@mkdir -p $(LEVELS_DIR)
 	set -o pipefail; env $(FLAT_VIEWS) FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
 		$(LEVEL_STA) tools/flat_timing.tcl 2>&1 | tee $(LEVELS_DIR)/flat_timing_$*.log | grep -v '^Warning'
+
+# Hops through the tile's hand-off Liberty view against the flat run, functional mode at SS and FF
+# A hop that reads better through the view than flat fails.
+VIEW_LIBS ?= build/handoff
+view-check: $(addprefix view-check-,slow fast)
+
+view-check-%: flat-timing-func-% $(VIEW_LIBS)/qra_tile_%.lib
+	set -o pipefail; env $(FLAT_VIEWS) FLAT_TILE_LIB=$(VIEW_LIBS)/qra_tile_$*.lib FLAT_MODE=func FLAT_CORNER=$* \
+		$(LEVEL_STA) tools/flat_timing.tcl 2>&1 | tee $(LEVELS_DIR)/view_timing_$*.log | grep -v '^Warning'
+	$(PYTHON) tools/view_check.py $* $(LEVELS_DIR)/view_timing_$*.log $(LEVELS_DIR)/flat_timing_func-$*.log
 
 clock-tree: $(addprefix clock-tree-,slow typical fast)
 

@@ -1,0 +1,106 @@
+# Hand-off views of both levels, gathered from the final databases into one folder
+
+HANDOFF_DIR := build/handoff
+HANDOFF_LOGS := build/handoff_logs
+
+# The databases are named by absolute path, so make compares their dates but has no rule to remake them.
+# A hand-off therefore never starts a layout stage, and it is run after make all.
+HANDOFF_TILE ?= $(abspath $(TILE_DIR))
+HANDOFF_TOP ?= $(abspath $(TOP_DIR))
+HANDOFF_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/qra_tile_$(corner).lib)
+HANDOFF_SPEFS := $(foreach level,qra_tile qra_top,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).spef))
+HANDOFF_SDCS := $(foreach level,qra_tile qra_top,$(foreach mode,func shift,$(HANDOFF_DIR)/$(level).$(mode).sdc))
+HANDOFF_VIEWS := $(HANDOFF_DIR)/qra_tile.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/qra_tile.pins \
+	$(HANDOFF_DIR)/qra_tile.v $(HANDOFF_DIR)/qra_top.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/qra_top.gds
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_DIR)/manifest.txt
+
+# Each view leaves its manifest line in the log folder: the file, its corner, the commit of the checkout that
+# wrote it and the database or file it came from.
+HANDOFF_COMMIT = $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+handoff_corner = $(or $(if $(findstring _slow.,$(1)),SS),$(if $(findstring _typical.,$(1)),TT),$(if $(findstring _fast.,$(1)),FF),any)
+
+define handoff_entry
+	@mkdir -p $(HANDOFF_LOGS)
+	@printf '%-22s %-6s %-14s %s\n' $(notdir $@) $(call handoff_corner,$@) $(HANDOFF_COMMIT) "$(1)" \
+		> $(HANDOFF_LOGS)/$(notdir $@).entry
+endef
+
+# Copies
+# A source that is there but empty stops the hand-off as a missing one does.
+define handoff_copy
+	@mkdir -p $(HANDOFF_DIR)
+	@test -s $< || (echo "handoff: $< is empty"; exit 1)
+	cp $< $@
+	$(call handoff_entry,$<)
+endef
+
+$(HANDOFF_DIR)/qra_tile.lef: $(HANDOFF_TILE)/qra_tile.lef
+	$(handoff_copy)
+
+$(HANDOFF_DIR)/qra_tile.pins: $(HANDOFF_TILE)/qra_tile.pins
+	$(handoff_copy)
+
+$(HANDOFF_DIR)/qra_tile.v: $(HANDOFF_TILE)/final.v
+	$(handoff_copy)
+
+$(HANDOFF_DIR)/qra_top.v: $(HANDOFF_TOP)/final.v
+	$(handoff_copy)
+
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	$(handoff_copy)
+
+# Parasitics by corner
+# The kit has one set of extraction rules, which the flow uses at every corner, so each corner's SPEF is the
+# level's one extraction. A rules file with more than one model would need an extraction per corner.
+define handoff_spef
+	@test "$$(grep -c '^DensityModel' $(HANDOFF_RULES))" = 1 || \
+		(echo "handoff: $(HANDOFF_RULES) does not hold exactly one extraction model"; exit 1)
+	$(handoff_copy)
+endef
+
+$(HANDOFF_DIR)/qra_tile_%.spef: $(HANDOFF_TILE)/final.spef $(HANDOFF_RULES)
+	$(handoff_spef)
+
+$(HANDOFF_DIR)/qra_top_%.spef: $(HANDOFF_TOP)/final.spef $(HANDOFF_RULES)
+	$(handoff_spef)
+
+# Tile timing views, one corner a session, written from the routed tile and moved into the hand-off
+$(HANDOFF_DIR)/qra_tile_%.lib: flow/views.tcl $(TILE_COMMON) constraints/qra_tile.func.sdc \
+		$(HANDOFF_TILE)/final.odb $(HANDOFF_TILE)/final.spef
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	$(TILE_TIME) env TILE_BUILD_DIR=$(HANDOFF_TILE) VIEW_DIR=$(abspath $(HANDOFF_LOGS)) VIEW_CORNER=$* \
+		$(TILE_OPENROAD) flow/views.tcl > $(HANDOFF_LOGS)/view_$*.log 2>&1 || (tail -n 30 $(HANDOFF_LOGS)/view_$*.log; exit 1)
+	@tail -n 1 $(HANDOFF_LOGS)/view_$*.log
+	@test -s $(HANDOFF_LOGS)/qra_tile_$*.lib || (echo "handoff: no $* view written"; exit 1)
+	mv $(HANDOFF_LOGS)/qra_tile_$*.lib $@
+	$(call handoff_entry,$(HANDOFF_TILE)/final.odb with final.spef)
+
+# Top layout with the tiles merged and the banks drawn as the kit's abstract
+HANDOFF_BANK_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+$(HANDOFF_DIR)/qra_top.gds: flow/handoff_gds.py $(HANDOFF_TOP)/final.gds $(HANDOFF_BANK_LEF)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	$(TILE_TIME) $(PYTHON_EXE) flow/handoff_gds.py $(HANDOFF_TOP)/final.gds $@ > $(HANDOFF_LOGS)/gds.log 2>&1 \
+		|| (tail -n 30 $(HANDOFF_LOGS)/gds.log; rm -f $@; exit 1)
+	@tail -n 2 $(HANDOFF_LOGS)/gds.log
+	$(call handoff_entry,$(HANDOFF_TOP)/final.gds with $(notdir $(HANDOFF_BANK_LEF)))
+
+# Manifest
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS)
+	@missing=0; for view in $^; do \
+		test -s $$view || { echo "handoff: $$view is missing or empty"; missing=1; }; \
+		test -s $(HANDOFF_LOGS)/$$(basename $$view).entry || { echo "handoff: $$view has no manifest line"; missing=1; }; \
+		done; test $$missing = 0
+	@{ echo "# Camaqua-QRA hand-off views, written by flow/handoff.mk"; \
+	   echo "# Corners: SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C. Each SPEF is the one extraction with the kit's rcx_patterns.rules."; \
+	   echo "# The SDC files source the sign-off command's sdc.tcl for the mean clock arrival at the registers."; \
+	   printf '%-22s %-6s %-14s %s\n' "# file" corner commit source; \
+	   for view in $^; do cat $(HANDOFF_LOGS)/$$(basename $$view).entry; done; } > $@.new
+	mv $@.new $@
+	@cat $@
