@@ -57,7 +57,10 @@ own-checks: tile-finish top-gds
 signoff: signoff-tile signoff-top own-checks
 
 # Everything that CI runs
-test: check-cases model-test four-state function tile-place early-tile check-tile early-top
+# The sign-off run of the bench, coverage and mutants shares no file with the tile and top
+# flows, so make -j 4 runs them side by side, each at THREADS. It is listed first because it
+# takes longest.
+test: function check-cases model-test four-state tile-place early-tile check-tile early-top
 
 ci: test
 

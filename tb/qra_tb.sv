@@ -101,12 +101,13 @@ module qra_tb;
   // The array sends IDLE whenever valid is low, and a tile's direction inputs
   // change only in the cycles in which its own stages load them. The port rules
   // that cover the other cycles are checked on a tile driven from the bench.
-  localparam int TILE_HISTORY = READ_TO_WRITE + 2;
+  localparam int TILE_HISTORY = READ_TO_WRITE + LOOP_CYCLES + 2;
   localparam int TILE_WAVE_CYCLES = 600;
 
   typedef struct packed {
     logic       valid;
     logic [2:0] kind;
+    logic [1:0] source;
     logic [3:0] pass;
     logic [3:0] slot;
   } tile_wave_t;
@@ -127,6 +128,7 @@ module qra_tb;
   logic [63:0]                 tile_read_data;
   logic                        tile_write_enable;
   logic [6:0]                  tile_write_address;
+  logic [ENTRY_BITS-1:0]       tile_write_data;
   logic                        tile_write_half;
 
   qra_top dut (
@@ -192,7 +194,7 @@ module qra_tb;
     .bank_read_data      (tile_read_data),
     .bank_write_enable   (tile_write_enable),
     .bank_write_address  (tile_write_address),
-    .bank_write_data     (),
+    .bank_write_data     (tile_write_data),
     .bank_write_half     (tile_write_half),
     .ft_s_read_enable    (),
     .ft_s_read_address   (),
@@ -506,6 +508,7 @@ module qra_tb;
   int               tile_parked_cycle [ENTRIES];
   logic [3:0]       tile_parked_pass [ENTRIES];
   logic [3:0]       tile_parked_slot [ENTRIES];
+  bit [LOOP_CYCLES-1:0] tile_vectored;
 
   always @(posedge clk) begin
     int unsigned draw;
@@ -559,6 +562,12 @@ module qra_tb;
           if (kind == KIND_PARK && free < 0) begin
             kind = KIND_PASS;
           end
+          // The residual of a vectoring wave is read back by a MOVE, whose bank write shows it.
+          if (tile_vectored[LOOP_CYCLES-1]) begin
+            kind = KIND_MOVE;
+            source = SOURCE_LOOP;
+            pass = 4'(pass % (tile_index + 1));
+          end
           if (kind == KIND_PARK) begin
             entry = 4'(free);
             tile_parked[free] = 1'b1;
@@ -568,6 +577,7 @@ module qra_tb;
           end
         end
       end
+      tile_vectored = {tile_vectored[LOOP_CYCLES-2:0], valid && kind == KIND_ROTATE && pass == tile_index};
 
       tile_valid <= valid;
       tile_kind <= kind;
@@ -595,6 +605,7 @@ module qra_tb;
   int                tile_reads;
   int                tile_writes;
   int                tile_direction_changes;
+  int                tile_zero_reads;
   int                tile_failures [string];
 
   task automatic tile_failure(input string rule, input string message);
@@ -616,13 +627,14 @@ module qra_tb;
   always @(negedge clk) begin
     tile_wave_t read_wave;
     tile_wave_t write_wave;
+    tile_wave_t loop_wave;
     bit         read_due;
     bit         write_due;
 
     for (int d = TILE_HISTORY - 1; d > 0; d--) begin
       tile_history[d] = tile_history[d - 1];
     end
-    tile_history[0] = '{valid: tile_valid, kind: tile_kind, pass: tile_pass, slot: tile_slot};
+    tile_history[0] = '{valid: tile_valid, kind: tile_kind, source: tile_source, pass: tile_pass, slot: tile_slot};
 
     if (tile_rst_n) begin
       tile_high_run++;
@@ -663,6 +675,18 @@ module qra_tb;
                                                 tile_write_address, tile_write_half, write_wave.slot, write_wave.pass));
       end
       tile_writes += int'(write_due);
+
+      // A MOVE writes its element unchanged or negated, and the element that a vectoring
+      // wave leaves in the loop is exact zero.
+      loop_wave = tile_history[READ_TO_WRITE + 1 + LOOP_CYCLES];
+      if (write_due && write_wave.kind == KIND_MOVE && write_wave.source == SOURCE_LOOP
+          && loop_wave.valid && loop_wave.kind == KIND_ROTATE && loop_wave.pass == tile_index) begin
+        tile_zero_reads++;
+        if (tile_write_data !== '0) begin
+          tile_failure("zero residual", $sformatf("a MOVE of the residual of a vectoring wave wrote %08h, not zero",
+                                                  tile_write_data));
+        end
+      end
 
       // Direction bit i is a stage register, loaded at the end of tau + 1 + i
       // by a wave that uses the rotator and held otherwise
@@ -1033,6 +1057,82 @@ module qra_tb;
     check_totals(copies * case_row_beats / 2, copies * block_count(case_block_beats), 0);
   endtask
 
+  // Parked-row cases
+  // Each case reaches its situation only if certain rows launch in exact cycles, which a
+  // timing change can move. The ingress takes beat 0 of the next row in the launch cycle of a
+  // row's first wave, so these cycles are seen at the ports, and each case checks its own.
+  function automatic int first_launch(input int row);
+    return accept_cycle[2 * row + 2];
+  endfunction
+
+  function automatic logic [3:0] case_lead(input int row);
+    return case_rows[2 * row][259:256];
+  endfunction
+
+  // The first row moves, and the second row with its leading column parks until the writeback
+  // rule lets it relaunch, 34 cycles after the move. The first row leading one column lower
+  // must launch exactly 33 cycles after that relaunch, so that the word rule parks it.
+  task automatic check_parked_move();
+    int lower = -1;
+    int offset;
+    for (int row = case_row_beats / 2 - 2; row > 1; row--) begin
+      if (case_lead(row) == case_lead(0) - 4'd1) begin
+        lower = row;
+      end
+    end
+    if (lower < 0 || case_lead(1) != case_lead(0)) begin
+      report_error("parked_move: the case has no second row at the first row's column or no row one column lower");
+      return;
+    end
+    offset = first_launch(lower) - first_launch(0);
+    $display("parked_move: row %0d, leading at %0d, launched %0d cycles after the first row", lower,
+             case_lead(lower), offset);
+    if (offset != LOOP_CYCLES + READ_TO_WRITE) begin
+      report_error($sformatf("parked_move: row %0d launched %0d cycles after the first row, not %0d, so the word rule does not park it",
+                             lower, offset, LOOP_CYCLES + READ_TO_WRITE));
+    end
+  endtask
+
+  // The stale link forms inside the sequencer on one schedule of the full residual entries,
+  // which no port shows. The first launches of the third frontal's rows do show, and must be
+  // those of that schedule, counted from the case's first launch at 16 tiles.
+  task automatic check_parked_links();
+    int expected [] = '{318, 322, 326, 330, 335, 339, 343, 349, 353, 357, 361, 365, 369, 373, 378, 384,
+                        388, 392, 396};
+    int starts = 0;
+    int first = -1;
+    int changed = 0;
+    int moved = -1;
+    for (int row = 0; row < case_row_beats / 2 && first < 0; row++) begin
+      if (frontal_start(case_rows[2 * row])) begin
+        starts++;
+        if (starts == 3) begin
+          first = row;
+        end
+      end
+    end
+    if (TILES != 16 || first < 0 || 2 * (first + expected.size()) >= case_row_beats
+        || frontal_start(case_rows[2 * (first + expected.size())]) !== 1'b1) begin
+      report_error($sformatf("parked_links: the case does not hold the third frontal of %0d rows at %0d tiles that the check expects",
+                             expected.size(), TILES));
+      return;
+    end
+    foreach (expected[position]) begin
+      if (first_launch(first + position) - first_launch(0) != expected[position]) begin
+        changed++;
+        if (moved < 0) begin
+          moved = position;
+        end
+      end
+    end
+    $display("parked_links: %0d of %0d first launches of the third frontal moved from the schedule", changed,
+             expected.size());
+    if (changed != 0) begin
+      report_error($sformatf("parked_links: row %0d launched %0d cycles after the first row, not %0d, so the stale link may not form",
+                             first + moved, first_launch(first + moved) - first_launch(0), expected[moved]));
+    end
+  endtask
+
   // Bench workload and throughput
   task automatic run_workload();
     int frontals = 0;
@@ -1207,12 +1307,13 @@ module qra_tb;
       core_cycles(TILE_HISTORY + 10);
     end
 
-    $display("driven tile: %0d waves, %0d cycles with a kind but no wave, %0d bank reads, %0d bank writes, %0d direction bit changes",
-             tile_waves, tile_stale_kinds, tile_reads, tile_writes, tile_direction_changes);
+    $display("driven tile: %0d waves, %0d cycles with a kind but no wave, %0d bank reads, %0d bank writes, %0d direction bit changes, %0d vectoring residuals read back",
+             tile_waves, tile_stale_kinds, tile_reads, tile_writes, tile_direction_changes, tile_zero_reads);
     foreach (tile_failures[rule]) begin
       $display("driven tile: %0d failures of the %s rule", tile_failures[rule], rule);
     end
-    if (tile_stale_kinds == 0 || tile_reads == 0 || tile_writes == 0 || tile_direction_changes == 0) begin
+    if (tile_stale_kinds == 0 || tile_reads == 0 || tile_writes == 0 || tile_direction_changes == 0
+        || tile_zero_reads == 0) begin
       report_error("the driven tile's checks saw no traffic");
     end
   endtask
@@ -1736,6 +1837,8 @@ module qra_tb;
     tile_reads = 0;
     tile_writes = 0;
     tile_direction_changes = 0;
+    tile_zero_reads = 0;
+    tile_vectored = '0;
     for (int d = 0; d < TILE_HISTORY; d++) begin
       tile_history[d] = '0;
     end
@@ -1783,7 +1886,9 @@ module qra_tb;
         // its own reset with the egress always ready.
         egress_ready_mode = READY_ALWAYS;
         run_case("parked_move", 1);
+        check_parked_move();
         run_case("parked_links", 1);
+        check_parked_links();
       end
       "corner_values": run_case("corner_values", 1);
       "random_order": begin
