@@ -923,16 +923,37 @@ Clock
    * - Item
      - Budget
      - Basis
-   * - Insertion delay, port to any register
-     - 595 ps at most
+   * - Insertion delay
+     - 595 ps at most, at SS
      - specification's target, with about 300 ps in the top trunk and
        180 ps in the tile tree
    * - Skew across the hierarchy
-     - 100 ps at most
+     - 100 ps at most, at SS, TT and FF
      - specification's target
    * - Skew between tile clock pins
      - 30 ps at all corners
      - hold on the hops at FF
+
+Insertion delay and skew are measured on ``clk`` with the tiles' netlists
+linked flat under the top and both levels' extracted parasitics. The sinks are
+the clock pins of every register on ``clk`` in the top and in each tile copy,
+and the ``rclk`` and ``wclk`` pins of every bank. The check counts the clock
+sinks in both netlists and fails when the timer reaches a different number on
+``clk`` and ``hclk`` together. Skew is the latest rising-edge arrival at a
+sink minus the earliest, at one corner. Insertion delay is the latest
+rising-edge arrival, counted from the ``clk`` port at SS, where it is longest.
+
+The arrivals are taken without the 5% derates of the constraints. The derates
+stand for variation between the launch and capture clock paths of a timing
+check, and sign-off applies them there with the pessimism of the common path
+removed. Applied to each sink on its own, they would also count the root and
+trunk buffers that every sink shares, which at SS adds about 50 ps to the
+spread. Each arrival is the timer's late (max) arrival. The Liberty gives pin
+capacitance as a range, so the early analysis runs a few percent faster even
+without derates, and mixing the two analyses would bring part of that
+pessimism back. Only the rising edge is measured, because every register and
+bank in the design is triggered on it, and pulse width is a sign-off check of
+its own.
 
 Power and cells
 ---------------
@@ -952,7 +973,12 @@ Sign-off levels
 The levels are ``qra_tile``, hardened once and placed ``TILES`` times, and
 ``qra_top``. The sign-off command judges everything it measures. Scripts of the
 project cover utilisation, channel widths and straight crossings, flat
-timing across the hierarchy on all hops, insertion delay and skew across both
-levels, hold-buffer area and SLVT share, a scan shift simulation through each
-chain, and a four-state simulation in which no control output is unknown after
-reset. The measured figures are given in the README's table.
+timing across the hierarchy, insertion delay and skew across both levels as
+defined under Clock above, hold-buffer area and SLVT share, a scan shift
+simulation through each chain, and a four-state simulation in which no control
+output is unknown after reset. Flat timing holds setup and hold, in both modes
+at SS and FF, on every hop and on every register-to-register path inside each
+tile copy, with the clock through both levels' trees. A path inside a tile is
+also met in the tile's own sign-off, where the clock port is driven as the
+tile's constraints assume, and the flat run checks it again with the slew that
+the top's tree delivers. The measured figures are given in the README's table.

@@ -1,4 +1,5 @@
-# Flat setup and hold of every tile-to-tile hop, one mode and one corner per session
+# Flat setup and hold of every tile-to-tile hop and of the paths inside each tile, one mode and one corner per
+# session
 
 proc fail {message} {
   puts "FAIL: $message"
@@ -168,8 +169,75 @@ proc hop_path {from_pins path_delay} {
   return $worst
 }
 
-set east_hop [expr {$tile_count / 2 - 1}]
+# Worst path of one kind from a tile's registers to its own: {slack startpoint endpoint}, or empty
+proc internal_path {cells path_delay} {
+  set worst {}
+  foreach path_end [find_timing_paths -from $cells -to $cells -path_delay $path_delay \
+                      -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq {} || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path_end startpoint]] \
+                   [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+  return $worst
+}
+
 set problems {}
+
+# Paths inside each tile copy need its netlist, so a run on the tile's Liberty view leaves them out.
+if {$tile_lib eq ""} {
+  # Registers of each tile copy
+  set tile_names {}
+  dict for {index cell} $tiles {
+    dict set tile_names [get_full_name $cell] $index
+  }
+  set tile_registers {}
+  foreach cell [all_registers -cells] {
+    set head [lindex [split [get_full_name $cell] /] 0]
+    if {[dict exists $tile_names $head]} {
+      dict lappend tile_registers [dict get $tile_names $head] $cell
+    }
+  }
+
+  # Paths inside each tile, register to register, with the clock through both levels' trees
+  set worst_internal {setup {} hold {}}
+  puts "tile internal paths, register to register"
+  puts [format "%-9s %12s %12s" tile "setup (ps)" "hold (ps)"]
+  foreach index [lsort -integer [dict keys $tiles]] {
+    if {![dict exists $tile_registers $index]} {
+      lappend problems "tile $index has no registers in the flat design"
+      continue
+    }
+    set slacks {}
+    foreach {check path_delay} {setup max hold min} {
+      set path [internal_path [dict get $tile_registers $index] $path_delay]
+      if {$path eq {}} {
+        lappend problems "tile $index has no internal $check path"
+        lappend slacks -
+        continue
+      }
+      lassign $path slack startpoint endpoint
+      lappend slacks [format %.1f $slack]
+      if {$slack < 0} {
+        lappend problems [format "tile %d internal %s slack %.1f ps, %s to %s" $index $check $slack $startpoint $endpoint]
+      }
+      set best [dict get $worst_internal $check]
+      if {$best eq {} || $slack < [lindex $best 0]} {
+        dict set worst_internal $check [list $slack $index $startpoint $endpoint]
+      }
+    }
+    puts [format "%-9s %12s %12s" $index {*}$slacks]
+  }
+  foreach check {setup hold} {
+    if {[dict get $worst_internal $check] ne {}} {
+      lassign [dict get $worst_internal $check] slack index startpoint endpoint
+      puts [format "worst internal %s: %.1f ps (tile %d), %s to %s" $check $slack $index $startpoint $endpoint]
+    }
+  }
+}
+
+set east_hop [expr {$tile_count / 2 - 1}]
 set worst {setup {} hold {}}
 if {$tile_lib eq ""} {
   puts "flat hops, mode $mode, corner $corner ($process), $tile_count tiles"
@@ -224,6 +292,7 @@ foreach check {setup hold} {
     puts [format "east turn %s: %.1f ps" $check [dict get $east $check]]
   }
 }
+
 if {$top_spef eq "none"} {
   puts "note: the top's nets carry no parasitics in this run"
 }
@@ -234,5 +303,5 @@ if {[llength $problems]} {
   }
   exit 1
 }
-puts "PASS: every hop meets setup and hold in mode $mode at $corner"
+puts "PASS: every hop and every tile's internal paths meet setup and hold in mode $mode at $corner"
 exit 0
