@@ -36,7 +36,8 @@ foreach inst [$block getInsts] {
 # Repair
 # Buffer removal is left out: on a routed database it builds its trees from global routes that the detailed
 # wires replaced, and stopped this OpenROAD with a segmentation fault. Where rebuffering stops on a net whose
-# global route is incomplete (RSZ-0074), the repair runs again without buffering.
+# global route is incomplete (RSZ-0074), the repair runs on placement estimates, as the slew repair does. On
+# the third pass, repair without buffering had left setup at -52 ps.
 global_route -start_incremental
 
 # Clock group balance on extracted wires
@@ -240,8 +241,16 @@ if {[catch {repair_design -slew_margin 5 -cap_margin 5} message]} {
 # Margins of 5 ps each. Hold at FF read the same here as at sign-off on the second layout pass (+6.9 ps), and
 # the Vt swap after this stage takes setup the rest of the way, with the reference-register offset added.
 if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal} message]} {
-  puts "eco: setup repair stopped ($message); repairing again without buffering"
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_buffering
+  puts "eco: setup repair on global routes stopped ($message); repairing on placement estimates"
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $top_dir/5_3_route.spef
+  }
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+  estimate_parasitics -global_routing
+  foreach corner {slow fast} {
+    read_spef -corner $corner $top_dir/5_3_route.spef
+  }
 }
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 write_top_summary $top_dir/6_eco_repaired.rpt
