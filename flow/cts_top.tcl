@@ -125,15 +125,13 @@ proc clock_buffer {name master x y input} {
   return $net
 }
 
-# A straight run of equal repeaters, spaced at most feed_step apart and ending at the row tree's root. Its first
-# buffer stands on the trunk's own row at the start, so the root drives two short, equal branches: a root that
-# drove both trunks' first spans (290 um) took 100 ps at SS.
+# A straight run of equal repeaters, spaced at most feed_step apart and ending at the row tree's root
 set trunk_buffer BUFx12f_ASAP7_75t_SL
 set feed_step 130.0
 proc feed {name from_x to_x y input} {
   global feed_step trunk_buffer
   set stages [expr {int(ceil(($to_x - $from_x) / $feed_step)) - 1}]
-  set net [clock_buffer ${name}_0 $trunk_buffer $from_x $y $input]
+  set net $input
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set x [expr {$from_x + $stage * ($to_x - $from_x) / ($stages + 1)}]
     set net [clock_buffer ${name}_$stage $trunk_buffer $x $y $net]
@@ -176,25 +174,6 @@ foreach net [$block getNets] {
   }
 }
 
-# Tap branches
-# A tile's tap drives its clock pin and, where registers or banks hang on it, one branch buffer beside it that
-# feeds their heads. The tap's load is then the pin and one buffer input on every tile: heads fed straight from
-# the taps put up to 90 um of wire on the south taps and none on the middle ones, and the south row's pins came
-# 19 ps apart after routing.
-set branches {}
-proc tap_branch {row index} {
-  global branches south_taps middle_taps south_row north_row south_y middle_y
-  set key ${row}_$index
-  if {![dict exists $branches $key]} {
-    set taps [expr {$row eq "south" ? $south_taps : $middle_taps}]
-    set tiles [expr {$row eq "south" ? $south_row : $north_row}]
-    set y [expr {$row eq "south" ? $south_y : $middle_y}]
-    dict set branches $key [clock_buffer clock_branch_$key BUFx8_ASAP7_75t_SL \
-      [expr {[lindex $tiles $index 0] + 1.0}] $y [lindex $taps $index]]
-  }
-  return [dict get $branches $key]
-}
-
 # Register groups
 # Registers west of the array form two groups, split at the height of the root, and every other register joins
 # the column whose tile clock pin is nearest in x. The southern west group and the columns hang on south taps,
@@ -227,16 +206,16 @@ set group_heads {}
 set group_delays {}
 dict for {group pins} $group_pins {
   if {$group eq "west_south"} {
-    set feed_net [tap_branch south 0]
+    set feed_net [lindex $south_taps 0]
     set x [expr {$array_west - 4.0}]
     set y $south_y
   } elseif {$group eq "west_north"} {
-    set feed_net [tap_branch middle 0]
+    set feed_net [lindex $middle_taps 0]
     set x [expr {$array_west - 4.0}]
     set y $middle_y
   } else {
     set column [string range $group 7 end]
-    set feed_net [tap_branch south $column]
+    set feed_net [lindex $south_taps $column]
     set x [expr {[lindex $south_row $column 0] + 2.0}]
     set y $south_y
   }
@@ -267,7 +246,7 @@ dict for {column pins} $bank_columns {
   set box [[lindex $pins 0] getBBox]
   set xs [lmap iterm $pins {microns [[$iterm getBBox] xMin]}]
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set net [clock_buffer clock_banks_$column BUFx8_ASAP7_75t_SL $x [microns [$box yMin]] [tap_branch south $column]]
+  set net [clock_buffer clock_banks_$column BUFx8_ASAP7_75t_SL $x [microns [$box yMin]] [lindex $south_taps $column]]
   dict set group_heads banks_$column [$block findInst clock_banks_$column]
   dict set group_delays banks_$column {}
   foreach iterm $pins {

@@ -315,3 +315,58 @@ proc reference_offsets {} {
   }
   return $offsets
 }
+
+# Straight crossings
+# The router takes a few nets between facing tile pins off their track inside the channel, though the track is
+# free there (bits 411 and 458 of each south-row channel, on M6). Such a net gets one straight segment from pin
+# to pin on the pins' layer, as its neighbours have. A straight wire decodes as one path of two points.
+proc wire_is_straight {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set codes {}
+  while {[set code [$decoder next]] != 12} {
+    lappend codes $code
+  }
+  return [expr {[lsearch -all $codes 0] eq "0" && [llength $codes] == 3}]
+}
+proc pin_layer {iterm} {
+  set layers {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend layers [$box getTechLayer]
+    }
+  }
+  return [lsort -unique $layers]
+}
+proc lay_crossings_straight {} {
+  set block [ord::get_db_block]
+  set straightened {}
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] || [$net getWire] eq "NULL" || [wire_is_straight [$net getWire]]} continue
+    lassign [$net getITerms] first second
+    set layer [pin_layer $first]
+    if {[llength $layer] != 1 || [pin_layer $second] ne $layer} continue
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set tile_a [[$first getInst] getBBox]
+    set tile_b [[$second getInst] getBBox]
+    set x_a [expr {([$a xMin] + [$a xMax]) / 2}]
+    set y_a [expr {([$a yMin] + [$a yMax]) / 2}]
+    if {[$tile_a xMax] <= [$tile_b xMin] || [$tile_b xMax] <= [$tile_a xMin]} {
+      if {$y_a != ([$b yMin] + [$b yMax]) / 2} continue
+      set ends [list [expr {min([$tile_a xMax], [$tile_b xMax])}] $y_a [expr {max([$tile_a xMin], [$tile_b xMin])}] $y_a]
+    } else {
+      if {$x_a != ([$b xMin] + [$b xMax]) / 2} continue
+      set ends [list $x_a [expr {min([$tile_a yMax], [$tile_b yMax])}] $x_a [expr {max([$tile_a yMin], [$tile_b yMin])}]]
+    }
+    odb::dbWire_destroy [$net getWire]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath $layer ROUTED
+    $encoder addPoint {*}[lrange $ends 0 1]
+    $encoder addPoint {*}[lrange $ends 2 3]
+    $encoder end
+    lappend straightened [$net getName]
+  }
+  puts "straight crossings: [llength $straightened] laid straight [join $straightened { }]"
+}

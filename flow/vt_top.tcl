@@ -19,6 +19,12 @@ proc read_eco_spef {} {
 }
 read_eco_spef
 set block [ord::get_db_block]
+
+# Straight crossings
+# A database from an ECO stage without the straightening gets it here. Only the wires of such nets change,
+# and the final extraction below reads them.
+keep_crossings_straight
+lay_crossings_straight
 write_top_summary $top_dir/7_vt_before.rpt
 puts [exec cat $top_dir/7_vt_before.rpt]
 
