@@ -22,7 +22,7 @@ config.read_lef_with_def = False
 # The cell LEFs name a FOREIGN cell, which KLayout leaves empty unless it is told
 # to take the LEF geometry. Vias and fill add nothing at this scale.
 if design == "qra_top":
-    tile_lef = os.path.join(os.environ.get("TILE_VIEWS", "build/qra_tile"), "qra_tile.lef")
+    tile_lef = os.path.abspath(os.path.join(os.environ.get("TILE_VIEWS", "build/qra_tile"), "qra_tile.lef"))
     config.lef_files += [os.path.join(kit, "fakeregfile_128x64.lef"), tile_lef]
     config.macro_resolution_mode = 1
     config.produce_via_geometry = False

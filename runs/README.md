@@ -31,3 +31,8 @@ area in um2. Records are in the .rst files named in the last column.
 | top-vt-1 | qra_top | ef0b814 (ECO database top-eco-2) | Vt swap at a 10 ps margin, GDS | +10.1 | 0 | +6.9 | | | 29,117 | 3,802 | top_grid.rst |
 | top-vt-2 | qra_top | bfae776 (ECO database top-eco-2) | Vt swap at a 20 ps margin, GDS | +20.4 | 0 | +6.9 | | | 29,117 | 3,802 | top_grid.rst |
 | top-signoff-4 | qra_top | bfae776 (database of top-vt-2) | full `signoff`: PASS, 29 checks | +5.7 `signoff` | 0 | +6.9 `signoff` | | 0 | 29,117 | 3,802 | top_signoff.rst |
+| top-cts-6 | qra_top | 80afe1c | clock tree with tap branch buffers, crossings kept from the resizer | -6.2 | -189 | +14.9 | | | 27,686 | 3,685 | top_closure.rst |
+| top-route-3 | qra_top | 80afe1c | detailed route, extracted | -73.4 | -14744 | +4.4 | 0 | 0 router markers | 27,826 | 3,706 | top_closure.rst |
+| top-eco-3 | qra_top | 59d7546 | ECO, crossings straightened | -73.7 | -14642 | +10.4 | | | 27,852 | 3,711 | top_closure.rst |
+| top-vt-3 | qra_top | 59d7546 (database of top-eco-3) | Vt swap, 320 cells | -68.2 | -13182 | +7.8 | | | 27,852 | 3,711 | top_closure.rst |
+| top-vt-4 | qra_top | 3e99a16 (ECO database top-eco-2, new tile views) | Vt swap, 171 cells, 16 crossings straightened, GDS | +5.7 (`make top-report`) | 0 | +6.9 (`make top-report`) | | | 29,117 | 3,802 | top_closure.rst |
