@@ -154,8 +154,9 @@ The status column says which findings have reached that point, and reads
      - minor
      - Pins are at 0.144 um on M4 and 0.192 um on M6.
      - The pin placement and the straight-crossing script.
-     - open: the crossing check fails on top-vt-2 (bfae776), and 14 of its
-       misses are hops that jog at M6 pins
+     - closed for the hops: all 7,784 are straight on top-vt-4 (3e99a16),
+       after the Vt stage laid the 14 jogging M6 hops straight. The crossing
+       check still fails on 175 bank crossings that carry a hold buffer.
    * - 13
      - A core reset between the two beats of a row left the ingress pairing
        each later beat 1 with the next row's beat 0, so all later rows were

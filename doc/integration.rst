@@ -166,15 +166,18 @@ Clock insertion delay and skew
 
 The SoC tree must meet the block at the ``clk`` port on the west edge, on M4,
 between the banks and the south row of tiles (y = 65.724 um in the
-layout of top-vt-2). From there the block's root buffer in the west strip feeds
+layout of top-vt-4). From there the block's root buffer in the west strip feeds
 two trunks, one along the bank strip and one along the middle channel, and
 each tile's own tree starts at the clock pin in the middle of its south edge.
 ``hclk`` enters on the west edge near the north end (y = 272.556 um).
 
-The specification allows at most 595 ps from the ``clk`` port to any register
-and 100 ps of skew across both levels. The project's clock-tree check adds each
-tile's own tree to the top's and applies the SDC's 5% derates, early for the
-earliest sink and late for the latest.
+The specification allows at most 595 ps of insertion delay at SS and 100 ps
+of skew across both levels at every corner. Both are taken on rising-edge
+arrivals without the 5% derates, over every register clock pin of the top and
+of each tile copy and the clock pins of the banks, with the tiles' netlists
+linked flat (specification, section Clock). The derated spread is given beside
+them as a figure, since sign-off applies the derates to each timing check with
+the common path removed.
 
 .. list-table:: Clock latency across both levels, in ps
    :header-rows: 1
@@ -185,65 +188,36 @@ earliest sink and late for the latest.
      - Result
      - Limit
      - Run, commit
-   * - Rising edge, earliest to latest sink
+   * - Insertion delay
      - SS
-     - 445.1 to 576.0
+     - 548.6
      - 595
-     - top-signoff-4, bfae776
-   * - Rising-edge skew
+     - top-signoff-5, 472a3cb
+   * - Skew
+     - SS / TT / FF
+     - 63.4 / 53.0 / 54.3
+     - 100
+     - top-signoff-5, 472a3cb
+   * - Spread with 5% derates, earliest early to latest late
+     - SS / TT / FF
+     - 130.9 / 107.5 / 100.8
+     - figure only
+     - top-signoff-5, 472a3cb
+   * - Falling edge, latest arrival without derates
      - SS
-     - 130.9
-     - 100
-     - top-signoff-4, bfae776
-   * - Falling edge, earliest to latest sink
-     - SS
-     - 483.1 to 624.4
-     - 595
-     - top-signoff-4, bfae776
-   * - Falling-edge skew
-     - SS
-     - 141.2
-     - 100
-     - top-signoff-4, bfae776
-   * - Rising edge, earliest to latest sink
-     - TT
-     - 367.8 to 475.4
-     - 595
-     - top-signoff-4, bfae776
-   * - Rising-edge skew
-     - TT
-     - 107.5
-     - 100
-     - top-signoff-4, bfae776
-   * - Rising edge, earliest to latest sink
-     - FF
-     - 324.0 to 424.9
-     - 595
-     - top-signoff-4, bfae776
-   * - Rising-edge skew
-     - FF
-     - 100.8
-     - 100
-     - top-signoff-4, bfae776
-   * - Insertion delay without derates (flow)
-     - SS / FF
-     - 538.1 / 398.9
-     - 595
-     - top-vt-2, bfae776
-   * - Skew without derates (flow)
-     - SS / FF
-     - 59.8 / 52.2
-     - 100
-     - top-vt-2, bfae776
+     - 594.6
+     - figure only
+     - top-signoff-5, 472a3cb
    * - Tile clock pins (flow)
      - SS
      - 338.0 to 356.5
-     - 30 apart
-     - top-vt-2, bfae776
+     - 
+     - top-vt-4, 3e99a16
 
-The earliest sinks are top registers and banks, which are clocked early on
-purpose for the banks' 50 ps of hold, and the latest is a register of tile 0's
-residual buffer.
+The earliest sinks are top registers and banks (``dropped_beats[29]`` at SS,
+the write clock of bank 11 at TT and FF) and the latest is a register of tile
+0's residual buffer. The SoC's tree must add the same latency to ``clk`` at
+every corner, since the port budgets count from the registers' mean arrival.
 
 Power
 =====
@@ -280,7 +254,7 @@ budget.
    * - Top drop, VDD
      - 1.46%
      - 2.0%
-     - top-signoff-4, bfae776
+     - top-signoff-5, 472a3cb
    * - Top drop, VSS
      - 1.36%
      - 2.0%
@@ -292,7 +266,7 @@ budget.
    * - Top power, bench workload
      - 191.9 mW
      -
-     - top-signoff-4, bfae776
+     - top-signoff-5, 472a3cb
    * - Tile power, bench workload
      - 2.33 mW
      -
@@ -315,7 +289,7 @@ Scan
    * - ``qra_top``
      - 6
      - ``scan_in[5:0]``, ``scan_out[5:0]``
-     - 647, 647, 647, 647, 647, 645 (top-signoff-4, bfae776)
+     - 647, 647, 647, 647, 647, 645 (top-signoff-5, 472a3cb)
    * - ``qra_tile``
      - 8 a tile
      - ``scan_tile_in``, ``scan_tile_out``, tile ``j`` on bits ``8j+7`` to
@@ -378,30 +352,28 @@ Known limits
    * - Limit
      - Figure
      - Run, commit
-   * - Clock skew across both levels, with 5% derates
-     - 130.9 ps at SS, 107.5 ps at TT, 100.8 ps at FF (limit 100)
-     - top-signoff-4, bfae776
-   * - Falling-edge insertion delay at SS
-     - 624.4 ps (limit 595)
-     - top-signoff-4, bfae776
+   * - Straight bank crossings of the middle channel
+     - 729 of 904 (175 carry a hold buffer on the north tiles' side)
+     - top-vt-4, 3e99a16
+   * - Tile views, hold against flat timing
+     - up to 17.1 ps better than flat at SS, 9.3 ps at FF
+     - view check, b3d66a3
    * - Tile tree insertion delay at SS
      - 188 ps against its 180 ps share
      - tile-signoff-2, 18e8600
-   * - Straight channel crossings
-     - 7,770 of 7,784 hops, 727 of 904 bank crossings
-     - top-vt-2, bfae776
    * - DRC windows judged by sign-off
      - 426 of 2,128
-     - top-signoff-4, bfae776
+     - top-signoff-5, 472a3cb
    * - Bank timing and power
      - typical-only model with a 10% derate, estimates
      - every run
    * - Bank layout in the GDS
-     - empty cells
+     - the kit's abstract only
      - every run
 
-The 177 bank crossings that are not straight carry a hold buffer in the middle
-channel, and 14 hops jog at the west edge of their channel. The constraints
-take the mean clock arrival from a procedure of the sign-off command
-(``at_mean_arrival``), so a chip-level timing run without that command must
-give the same reference in its own way.
+The constraints take the mean clock arrival from a procedure of the sign-off
+command (``at_mean_arrival``), so a chip-level timing run without that command
+must give the same reference in its own way. With slow and fast corners loaded
+in one session that procedure picks a compromise register, 15.4 ps from the
+slow corner's own mean on top-vt-2, so the block's figures are given one corner
+a session.

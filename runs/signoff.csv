@@ -20,13 +20,13 @@ qra_top,core_area_um2,205785
 qra_top,die_area_um2,208011
 qra_top,excepted_endpoints,758
 qra_top,exceptions,16
-qra_top,hold_slack_ns,0.006933
+qra_top,hold_slack_ns,0.006856
 qra_top,max_delays_ns,2.9375
 qra_top,multicycles,3
 qra_top,period_ns,0.9375
-qra_top,power_mw,191.922
+qra_top,power_mw,191.923
 qra_top,row_cycles_per_tile,0.643125
-qra_top,setup_slack_ns,0.005717
+qra_top,setup_slack_ns,0.005725
 qra_top,synth_cells,22448
 qra_top,timed_endpoints,41078
-qra_top,wire_length_um,719634
+qra_top,wire_length_um,719622

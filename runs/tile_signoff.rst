@@ -84,3 +84,16 @@ run. The full run with ``--record`` (``signoff run signoff/qra_tile.toml -j 4 --
 and left ``runs/signoff.csv`` unchanged. With ``--record`` the record check writes the figures instead of
 comparing them, so it counts as not applicable in this run. The mutant run now catches all 30 drawn mutants
 (one proved equivalent) and all 20 of the control draw.
+
+Release run (tile-signoff-5)
+----------------------------
+
+``signoff run signoff/qra_tile.toml --release -j 4`` at commit 472a3cb on the database of tile-signoff-3,
+with the testbench that now reads back the vectoring residual on the driven tile. It took 27 minutes and
+gave ``SIGNOFF PASS qra_tile: 28 passed`` with the release bars, the new die-area goal included (7,591 um2):
+setup +17.6 ps at SS, hold +6.1 ps at FF, bench 14 of 14, mutants 30 of 30 and 20 of 20 in control. It was run with its own
+output folder and without ``--record``; the tile's rows in ``runs/signoff.csv`` are unchanged. The worst
+paths::
+
+    setup, func, SS: scan_en (input port) -> u_write_gate.u_cell (clock-gate enable)   +17.6 ps
+    hold, func, FF: row_out_data[486]$_DFF_P_ -> u_residual_buffer.entry_data[77] (SI)  +6.1 ps

@@ -294,3 +294,56 @@ functional constraints with a 100 ps ``set_max_delay`` on one path inside tile 5
 The three corners' SPEF files of both levels are one extraction (the kit has one set of extraction rules),
 so the corners differ in their cell libraries only. Paths that end at a clock gate's enable are not part of
 the internal figure.
+
+Fifth run: the new tile views (top-signoff-5)
+---------------------------------------------
+
+``signoff run signoff/qra_top.toml -j 8 --record`` at commit 472a3cb on the database of top-vt-4
+(runs/top_closure.rst): the second pass's ECO database, swapped again on the tile views that now take setup
+with a 320 ps input edge and derated checks, with 16 crossings laid straight. It took 69 minutes and ended::
+
+    PASS  slack        36 of 36 items passed, 2305 s
+    PASS  drc          3 of 3 items passed, 3401 s
+    PASS  ir           2 of 2 items passed, 4054 s
+    PASS  routing      5 of 5 items passed, 4106 s
+    SIGNOFF PASS qra_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================================  ===========================  ===========================
+Figure (``signoff``)                   top-signoff-4                top-signoff-5
+=====================================  ===========================  ===========================
+Setup WNS, func, SS                    +5.7 ps                      +5.7 ps
+Hold WNS, FF                           +6.9 ps                      +6.9 ps
+Static IR drop                         1.46%                        1.46%
+Power, workload                        191.9 mW                     191.9 mW
+Wire length                            719,634 um                   719,622 um
+=====================================  ===========================  ===========================
+
+``make top-report`` on the same database read the same figures before the run (+5.7 ps and +6.9 ps). The
+worst paths, a few lines each::
+
+    setup, func, SS: s_axis_row_tvalid (input port) -> link_row_data[8513]$_DFFE_PP_/D   +5.7 ps
+      input delay 420 ps from the register at the mean arrival (543.5 ps), 378 ps of logic
+    hold, func, FF: link_row_data[8647]$_DFFE_PP_ -> g_tile[0].u_tile/row_in_data[455]   +6.9 ps
+      tile clock pin at 293.8 ps, view hold check 66.1 ps
+
+Own checks on this run's views, with the tile's sign-off views of tile-signoff-4 (the tile's layout is
+unchanged since):
+
+================================  ====================================================================
+Check                             Result
+================================  ====================================================================
+flat-timing func, SS              PASS: worst hop setup +206.7 ps, hold +150.6 ps; tile internal setup
+                                  +66.9 ps, hold +33.5 ps
+flat-timing func, FF              PASS: worst hop hold +64.2 ps; tile internal hold +7.0 ps (tile 15)
+flat-timing shift, SS / FF        PASS: worst hop hold +197.3 / +81.6 ps; internal hold +11.6 ps at FF
+clock-tree, SS                    PASS: insertion 548.6 ps, skew 63.4 ps (derated spread 130.9 ps)
+clock-tree, TT / FF               PASS: skew 53.0 / 54.3 ps (derated spread 107.5 / 100.8 ps)
+scan-shift top                    PASS: all 6 chains (647 flops at most)
+scan-paths top                    PASS: 6 SI pins and 128 tile scan inputs, 3,896 enables on scan_en
+level-cells                       PASS: hold buffers 6.22%, SLVT 15.15% (top)
+crossings-straight                FAIL: 7,784 of 7,784 hops, 729 of 904 bank crossings straight
+================================  ====================================================================
+
+The clock-tree figures are those of the second pass's tree, now judged as the specification defines them
+(rising edge, no derates). The 175 bank crossings that carry a hold buffer stay until the top is laid out
+again from the tree stage, as the third pass did with 904 of 904.

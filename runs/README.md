@@ -36,3 +36,5 @@ area in um2. Records are in the .rst files named in the last column.
 | top-eco-3 | qra_top | 59d7546 | ECO, crossings straightened | -73.7 | -14642 | +10.4 | | | 27,852 | 3,711 | top_closure.rst |
 | top-vt-3 | qra_top | 59d7546 (database of top-eco-3) | Vt swap, 320 cells | -68.2 | -13182 | +7.8 | | | 27,852 | 3,711 | top_closure.rst |
 | top-vt-4 | qra_top | 3e99a16 (ECO database top-eco-2, new tile views) | Vt swap, 171 cells, 16 crossings straightened, GDS | +5.7 (`make top-report`) | 0 | +6.9 (`make top-report`) | | | 29,117 | 3,802 | top_closure.rst |
+| top-signoff-5 | qra_top | 472a3cb (database of top-vt-4) | full `signoff`: PASS, 29 checks | +5.7 `signoff` | 0 | +6.9 `signoff` | | 0 | 29,117 | 3,802 | top_signoff.rst |
+| tile-signoff-5 | qra_tile | 472a3cb (database of tile-signoff-3) | `signoff --release`: PASS, 28 checks | +17.6 | 0 | +6.1 | 0 | 0 | 28,647 | 4,307 | tile_signoff.rst |
