@@ -77,3 +77,8 @@ setup by 16.5 ps, which the old view hid. That path was not timed flat, and neit
 typical corner, the bank and feedthrough ports or the paths from tile outputs into top registers. The
 clock pin's slew still comes in ideal, which cancels on a hop but not between tile and top. The top was
 laid out with the old views, and no layout stage was run again.
+
+``make -k view-check`` at 3d0361c, on the views of top-signoff-5 and the views written by ``make handoff``
+from the same tile database, gave the same figures and fails on the same 14 hops at each corner (FF: worst
+hold 72.9 ps through the views against 64.2 ps flat). ``make handoff`` itself took 2 minutes 13 seconds at
+``-j 3`` and wrote every view with its manifest line.

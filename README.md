@@ -124,10 +124,14 @@ Also open, outside `signoff/pending`:
 CI runs it through `.ci/run`. It checks the bench cases against the model, runs the model's self-test, the
 four-state run, and the testbench with coverage and mutants through `signoff`, takes the tile through
 placement with `signoff --early` and its floorplan check, and runs `signoff --early` on the synthesised top.
-Its steps run side by side (`make -j 4`). It took 14 minutes on a clean clone at 59d7546 on this
-machine while other runs were active.
+Its steps run side by side (`make -j 4`). It took 14 and 16 minutes on clean clones at 59d7546 and
+472a3cb, with layout runs beside it.
 
 `make -k signoff` builds both levels from a clean checkout to GDS, runs `signoff` on each and then the
 project's own checks. The tile takes about 35 minutes on eight threads and the top about 3 hours, most of it
 in detailed routing and the ECO (runs of 3f2e5ec and bfae776). Each stage writes its database and log under
 `build/`.
+
+After that, `make top-report` times the top one session a mode and corner, as sign-off does, and
+`make handoff` gathers the hand-off views into `build/handoff` with a manifest (about 2 minutes at 3d0361c).
+`make view-check` times the hops through the tile's views against the flat netlists.
