@@ -44,12 +44,14 @@ early-top: build/qra_top/synth.v
 	signoff run signoff/qra_top.toml --early build/qra_top/synth.v --out build/signoff/early-top -j $(THREADS)
 
 # Full sign-off of both levels from a clean checkout, the tile first
-# Run as make -k signoff, so that every check runs and each failure is reported.
+# Run as make -k signoff, so that every check runs and each failure is reported. The release run adds
+# SIGNOFF_ARGS='--release --record': the release bars, and the figures written to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff-tile: tile-finish
-	signoff run signoff/qra_tile.toml -j $(THREADS)
+	signoff run signoff/qra_tile.toml $(SIGNOFF_ARGS) -j $(THREADS)
 
 signoff-top: top-gds bumps-check top-report
-	signoff run signoff/qra_top.toml -j $(THREADS)
+	signoff run signoff/qra_top.toml $(SIGNOFF_ARGS) -j $(THREADS)
 
 own-checks: tile-finish top-gds
 	$(MAKE) -k scan-shift-tile scan-shift-top scan-paths-tile scan-paths-top scan-paths-selftest four-state levels
