@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 THREADS ?= 8
 PYTHON ?= python3
 
-.PHONY: all signoff signoff-tile signoff-top own-checks test ci cases check-cases model-test schedule bench function early-tile early-top clean
+.PHONY: all signoff signoff-tile signoff-top release own-checks test ci cases check-cases model-test schedule bench function early-tile early-top clean
 
 all: tile-finish top-gds
 
@@ -44,14 +44,18 @@ early-top: build/qra_top/synth.v
 	signoff run signoff/qra_top.toml --early build/qra_top/synth.v --out build/signoff/early-top -j $(THREADS)
 
 # Full sign-off of both levels from a clean checkout, the tile first
-# Run as make -k signoff, so that every check runs and each failure is reported. The release run adds
-# SIGNOFF_ARGS='--release --record': the release bars, and the figures written to runs/signoff.csv.
-SIGNOFF_ARGS ?=
+# Run as make -k signoff, so that every check runs and each failure is reported. Each run writes its figures
+# to runs/signoff.csv, which CI and the release runs compare with.
 signoff-tile: tile-finish
-	signoff run signoff/qra_tile.toml $(SIGNOFF_ARGS) -j $(THREADS)
+	signoff run signoff/qra_tile.toml --record -j $(THREADS)
 
 signoff-top: top-gds bumps-check top-report
-	signoff run signoff/qra_top.toml $(SIGNOFF_ARGS) -j $(THREADS)
+	signoff run signoff/qra_top.toml --record -j $(THREADS)
+
+# Release bars on the databases of make signoff, each level in a folder of its own
+release:
+	signoff run signoff/qra_tile.toml --release --out build/signoff/release-qra_tile -j $(THREADS)
+	signoff run signoff/qra_top.toml --release --out build/signoff/release-qra_top -j $(THREADS)
 
 own-checks: tile-finish top-gds
 	$(MAKE) -k scan-shift-tile scan-shift-top scan-paths-tile scan-paths-top scan-paths-selftest four-state levels
