@@ -59,10 +59,52 @@ apply_dont_use
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_buffer -net_name scan_en_buffered
 
+# Egress output control
+# The output stage's control registers and m_axis_r_tready (375 ps budget) set the load enable of the 256
+# data registers beside the port. Left to the placer they sat halfway to the sequencer, 170 um west of the
+# port, and the enable crossed that distance twice. They are set three to a row just north of the data
+# registers in the bank gap at the port, held there through global placement, and legalised with the rest.
+set egress_pins {}
+foreach bterm [$block getBTerms] {
+  if {[string match m_axis_r_* [$bterm getName]]} {
+    lappend egress_pins [[$bterm getBBox] xMin]
+  }
+}
+set egress_x [expr {([tcl::mathfunc::min {*}$egress_pins] + [tcl::mathfunc::max {*}$egress_pins]) / 2}]
+set egress_y [expr {[[$block getCoreArea] yMin] + round(41.0 * $dbu)}]
+set egress_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $egress_y && [$box xMin] < $egress_x - 5 * $dbu && [$box xMax] > $egress_x + 5 * $dbu} {
+    lappend egress_rows [list [$box yMin] $row]
+  }
+}
+set egress_rows [lsort -integer -index 0 $egress_rows]
+set egress_control {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_egress\.(beat|half|first_beat|lower_ready|upper_ready|out_start|row|phase)_q|m_axis_r_t(valid|last|user))} \
+        [$inst getName]]} {
+    lappend egress_control $inst
+  }
+}
+foreach inst $egress_control index [lsearch -all $egress_control *] {
+  lassign [lindex $egress_rows [expr {$index / 3}]] y row
+  set site [[$row getSite] getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  set x [expr {$origin + (($egress_x + ($index % 3 - 1) * 3 * $dbu - $origin) / $site) * $site}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+puts "egress control: [llength $egress_control] registers set beside the port"
+
 # Global placement
 # Signals stay on M2 to M7, because M8 and M9 carry the supply mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -density 0.6 -timing_driven
+foreach inst $egress_control {
+  $inst setPlacementStatus PLACED
+}
 
 # Tie cells next to their loads
 foreach {cell port} [list $tie_high_cell H $tie_low_cell L] {
