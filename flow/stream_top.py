@@ -13,7 +13,7 @@ black_boxes = {"fakeregfile_128x64"}
 # The platform's technology gives the layer map. Its LEF paths are relative and would resolve against the
 # DEF's folder, where a missing technology LEF drops every via with only a warning, so the LEFs are named
 # here in full. The tile's and the bank's LEFs only let the DEF reader place their cells.
-tile_lef = os.environ.get("TILE_LEF", os.path.join(os.path.dirname(tile_stream), "qra_tile.lef"))
+tile_lef = os.path.abspath(os.environ.get("TILE_LEF", os.path.join(os.path.dirname(tile_stream), "qra_tile.lef")))
 technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
@@ -23,6 +23,10 @@ options.lefdef_config.lef_files = (
     + [os.path.join(platform, "lef", "fakeregfile_128x64.lef"), tile_lef]
 )
 options.lefdef_config.read_lef_with_def = False
+# A LEF that is not found only warns, and the DEF reader then places a dummy macro at the wrong origin.
+for lef in options.lefdef_config.lef_files:
+    if not os.path.isfile(lef):
+        sys.exit(f"stream: no LEF {lef}")
 
 layout = db.Layout()
 layout.read(definition, options)

@@ -1,5 +1,5 @@
-# Flat setup and hold of every tile-to-tile hop and of the paths inside each tile, one mode and one corner per
-# session
+# Flat setup and hold of every tile-to-tile hop, of the paths inside each tile and of the whole design, one
+# mode and one corner per session
 
 proc fail {message} {
   puts "FAIL: $message"
@@ -293,6 +293,29 @@ foreach check {setup hold} {
   }
 }
 
+# Worst path of the whole design
+# This also covers the paths between the levels (top registers and ports to a tile, a tile to the banks and
+# the egress), which neither the hops nor the tiles' internal paths include.
+foreach {check path_delay} {setup max hold min} {
+  set path {}
+  foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$path eq {} || $slack < [lindex $path 0]} {
+      set path [list $slack [get_full_name [get_property $path_end startpoint]] \
+                  [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+  if {$path eq {}} {
+    lappend problems "the design has no $check path"
+    continue
+  }
+  lassign $path slack startpoint endpoint
+  puts [format "worst path %s: %.1f ps, %s to %s" $check $slack $startpoint $endpoint]
+  if {$slack < 0} {
+    lappend problems [format "%s slack %.1f ps, %s to %s" $check $slack $startpoint $endpoint]
+  }
+}
+
 if {$top_spef eq "none"} {
   puts "note: the top's nets carry no parasitics in this run"
 }
@@ -303,5 +326,5 @@ if {[llength $problems]} {
   }
   exit 1
 }
-puts "PASS: every hop and every tile's internal paths meet setup and hold in mode $mode at $corner"
+puts "PASS: every path of the design, the hops and every tile's internal paths among them, meets setup and hold in mode $mode at $corner"
 exit 0

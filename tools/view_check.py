@@ -19,7 +19,7 @@ def hops(log):
             continue
         if not inside:
             continue
-        if line.startswith("worst hop") or line.startswith("east turn") or line.startswith("note:"):
+        if line.startswith("worst ") or line.startswith("east turn") or line.startswith("note:"):
             continue
         if line.startswith("PASS:") or line.startswith("FAIL:"):
             inside = False
