@@ -135,7 +135,7 @@ The status column says which findings have reached that point, and reads
    * - 10
      - The top outline was 2.9:1, not about 2.7:1.
      - minor
-     - The outline is about 733 by 271 um, with a 70 um south strip.
+     - The outline is set to about 2.7:1, with a 70 um south strip.
      - The top's floorplan check, ``make check-top``, which CI does not run
        because CI places only the tile.
      - closed: passes on top-place-3 (3f2e5ec), 750.16 by 277.29 um,
@@ -194,7 +194,8 @@ The status column says which findings have reached that point, and reads
      - The egress passage and the throughput figures now describe one wave
        per R row and the costs that follow.
      - The specification, Egress reads and Throughput
-     - closed in the specification. No bench run counts EGRESS launches.
+     - open: fixed in the specification, but no bench run counts EGRESS
+       launches
    * - 17
      - With the ingress taking a row every four cycles, the model gives 8.59
        to 8.72 cycles per row at 12 tiles and the RTL 8.31 to 8.92 over four
@@ -203,8 +204,8 @@ The status column says which findings have reached that point, and reads
      - ``TILES`` is 16, where the model gives 10.5 and the bench 10.29 against
        12. A 12-tile build would start the ingress check a cycle earlier.
      - Bench run workload
-     - closed at 16 tiles (top-signoff-4, bfae776). No 12-tile build
-       exists, so that margin is not tested.
+     - closed at 16 tiles (top-signoff-4, bfae776). No committed run
+       builds 12 tiles, so that margin is not tested.
    * - 18
      - A core reset between beat 0 and beat 1 of a row, with the start bit set
        on beat 1, made the ingress take beat 1 as a start beat and splice

@@ -18,10 +18,12 @@ run and commit that gave them, and the run records keep the reports.
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the repository and the installed tools
-and writes them into ``build/handoff`` with a manifest. The tile is built by
-``make tile-finish`` and the top by ``make top-gds``, from the committed
-scripts.
+``make handoff`` gathers the views from the final databases of both levels
+into ``build/handoff``, with a manifest. It starts no layout stage, so it runs
+after ``make tile-finish`` and ``make top-gds``. The signed-off top database,
+top-vt-4, is the ECO database of the second layout pass (scripts of 3f2e5ec)
+with the Vt stage of 3e99a16, and no single run of the present scripts has
+rebuilt it.
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +59,8 @@ scripts.
        Vt-swap stage, the last stage that changes cells.
    * - SPEF
      - both
-     - Parasitics of each level. The kit has one set of extraction rules, so
-       each level has one SPEF, which is read into every timing corner.
+     - Parasitics of each level by corner. The kit has one set of extraction
+       rules, so the three corners' files of a level hold the same extraction.
    * - SDC
      - both
      - Constraints of the modes ``func`` and ``shift`` for each level.
@@ -69,20 +71,19 @@ scripts.
        cell carries the kit's abstract (outline, pins and labels).
    * - Scan chains
      - both
-     - Each chain in shift order with the parity of every flop, traced again
-       through the routed netlist.
+     - Not gathered by ``make handoff``. Each level's flow writes
+       ``scan_chains.txt`` beside its database, each chain in shift order with
+       the parity of every flop, written from or checked against the routed
+       netlist.
 
 The views were timed against the flat netlists on every tile-to-tile hop in
-``func`` mode (``make view-check``). Setup through the views is never better
-than flat, by 18.5 ps at SS and 11.2 ps at FF on the worst hop. Hold through
-the views still reads 14.5 to 17.1 ps better than flat at SS and 8.1 to 9.3 ps
-at FF, because a scalar model has one clock-to-output arc, taken from the late
-arrival, for hold launch as well. The hops keep a flat hold slack of +64.2 ps
-at FF, and a path between the top and a tile pin should keep about 20 ps of
-hold margin through the view.
-
-Timing that involves a bank rests on the kit's typical-only model of the
-macro, taken with a 10% derate, and is an estimate.
+``func`` mode (``make view-check`` at 3d0361c, on the views of top-signoff-5).
+Setup through the views is never better than flat, by 18.5 ps at SS and
+11.2 ps at FF on the worst hop. Hold through the views still reads better than
+flat (see Known limits), because a scalar model has one clock-to-output arc,
+taken from the late arrival, for hold launch as well. The hops keep a flat
+hold slack of +64.2 ps at FF, and a path between the top and a tile pin should
+keep about 20 ps of hold margin through the view.
 
 Clocks and modes
 ================
@@ -151,13 +152,14 @@ Port budgets
 ============
 
 The specification's budgets and the project's own for the scan ports in
-``func`` are listed in the interface specification, section Port timing. Each
-port is taken as driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
+``func`` are listed, with the driver and load of each port, in the interface
+specification, section Port timing.
 
 Every budget counts from the mean arrival of the port's clock at the block's
 port registers, which the timer finds at each corner, and not from the edge at
 the ``clk`` port. The Jacobian builder's and the DMA's stream registers must
-therefore see ``clk`` at about the same time as the block's own registers. The
+therefore see ``clk`` at about the same time as the block's own registers, at
+every corner. The
 scan data ports carry a defined value only while ``scan_en`` is high, so in
 ``func`` their paths get two core periods and the chip must not use them.
 
@@ -172,12 +174,9 @@ each tile's own tree starts at the clock pin in the middle of its south edge.
 ``hclk`` enters on the west edge near the north end (y = 272.556 um).
 
 The specification allows at most 595 ps of insertion delay at SS and 100 ps
-of skew across both levels at every corner. Both are taken on rising-edge
-arrivals without the 5% derates, over every register clock pin of the top and
-of each tile copy and the clock pins of the banks, with the tiles' netlists
-linked flat (specification, section Clock). The derated spread is given beside
-them as a figure, since sign-off applies the derates to each timing check with
-the common path removed.
+of skew across both levels at every corner, measured on rising-edge arrivals
+without derates as its section Clock defines them. The derated spread and the
+falling edge are given as figures only.
 
 .. list-table:: Clock latency across both levels, in ps
    :header-rows: 1
@@ -210,14 +209,13 @@ the common path removed.
      - top-signoff-5, 472a3cb
    * - Tile clock pins (flow)
      - SS
-     - 338.0 to 356.5
-     - 
-     - top-vt-4, 3e99a16
+     - 337.9 to 356.5
+     -
+     - top-route-2, 3f2e5ec
 
 The earliest sinks are top registers and banks (``dropped_beats[29]`` at SS,
 the write clock of bank 11 at TT and FF) and the latest is a register of tile
-0's residual buffer. The SoC's tree must add the same latency to ``clk`` at
-every corner, since the port budgets count from the registers' mean arrival.
+0's residual buffer.
 
 Power
 =====
@@ -330,16 +328,13 @@ Physical
      - centred on the tile array, 0.192 um apart
 
 The west edge holds 387 signal pins and the south edge 550 (top-place-3,
-3f2e5ec). The block routes
-signals on M1 to M7 and carries power on M8 and M9, so chip-level routing must
-go around it.
+3f2e5ec). The block routes signals on M1 to M7 and carries power on M8 and M9,
+so chip-level routing must go around it.
 
-The channels between the tiles are 9.96 um wide and carry only the
-tile-to-tile hops. The vertical channels hold no cell rows, no M5 or M6
-straps, and therefore no rail or via stack, so the hops cross them straight on
-M4 and M6 between aligned pins. The middle channel between the two rows carries
-the north tiles' bank buses on M5, and no M5 strap stands over their span in
-each column. The east turn from tile 7 to tile 8 is the only hop routed in
+The channels between the tiles are 9.96 um wide (top-place-3) and carry only
+the tile-to-tile hops, which cross them straight between aligned pins. The
+middle channel between the two rows also carries the north tiles' bank buses
+on M5. The east turn from tile 7 to tile 8 is the only hop routed in
 top-level metal, in the 15 um east strip. Each bank has a 1.08 um halo.
 
 Known limits
@@ -363,7 +358,7 @@ Known limits
      - tile-signoff-2, 18e8600
    * - DRC windows judged by sign-off
      - 426 of 2,128
-     - top-signoff-5, 472a3cb
+     - top-signoff-4, bfae776
    * - Bank timing and power
      - typical-only model with a 10% derate, estimates
      - every run

@@ -568,16 +568,16 @@ cycles to arrive at the target. About two frontals must therefore be in
 flight in steady state, and ``FRONTALS = 8`` leaves room for fill and egress.
 
 A cycle-level schedule model of these rules, run on the bench workload, gave
-9.84 cycles per row at 16 tiles and 7.89 at 12 with an ingress that offers a
-row every two cycles, and set the row table and the residual buffer (see the
-schedule model's run record). The ingress now takes a row at most every four
-cycles and the egress reads one R row per wave, and the model then gives 10.50
-to 10.54 cycles per row at 16 tiles and 8.59 to 8.72 at 12. The gap to the
-bound is mostly PARK waves, 1.7 to 1.9 per row, for rows whose predecessor is
-itself parked. The testbench's workload run measures 10.29 cycles per row at 16
-tiles. At 12 tiles the margin to the target of 9 is small (8.31 to 8.92 over
-four workload seeds on the RTL), so a 12-tile build would need the ingress
-check moved a cycle earlier.
+10.05 cycles per row at 16 tiles and 8.11 at 12 with an ingress that offers a
+row two cycles after the previous one was taken, and set the row table and the
+residual buffer (see the schedule model's run record). The ingress now takes a
+row at most every four cycles and the egress reads one R row per wave, and the
+model then gives 10.50 to 10.54 cycles per row at 16 tiles and 8.59 to 8.72
+at 12. The gap to the bound is mostly PARK waves, 1.7 to 1.9 per row, for rows
+whose predecessor is itself parked. The testbench's workload run measures
+10.29 cycles per row at 16 tiles (top-signoff-5). At 12 tiles the margin to
+the target of 9 is small (8.31 to 8.92 over four workload seeds on the RTL),
+so a 12-tile build would need the ingress check moved a cycle earlier.
 
 Memories
 ========
@@ -658,7 +658,7 @@ the rotator, and on the write enables of the residual entries.
 Scan
 ----
 
-The chains are stitched by the flow after synthesis. Each tile has 8 chains
+The chains are stitched by the flow after placement. Each tile has 8 chains
 and the top 6, with at most 700 flops in any chain.
 
 .. list-table::
@@ -681,11 +681,10 @@ and the top 6, with at most 700 flops in any chain.
      - 4,200
      - ``scan_in[5:0]``, ``scan_out[5:0]``
 
-A chain kept to the fabric domain would hold only its 350 or so flops and
-leave five chains, 3,500 flops, for all the core flops of the top, with no
-margin. Chain 0 of the top
-therefore holds the fabric flops first and then core flops, behind a lockup
-latch. Deep storage (the residual buffers) sits in the tiles for the same
+A chain kept to the fabric domain would hold only its 89 flops and leave five
+chains, 3,500 flops, for the 3,791 core flops of the top (top-cts-3). Chain 0
+of the top therefore holds the fabric flops first and then core flops, behind
+a lockup latch. Deep storage (the residual buffers) sits in the tiles for the same
 reason. The tiles' chains come out to the top's ports ``scan_tile_in`` and
 ``scan_tile_out``, with tile ``j``'s chains on bits ``8j+7`` to ``8j``. The
 measured flop counts are given in the README's table.
@@ -802,8 +801,8 @@ straps join them to M8. Three places get a different grid.
 * The channels between the tiles of a row carry only the hops. They hold no
   cell rows, so no rail and no via stack from M5 stands in them, and the hops
   run straight on M4 and M6 from pin to pin. An M5 strap there would put its
-  M3 and M4 via pads on the hops' M4 tracks, and in the first routed top a
-  sixth of the hops stepped down to M3 around them.
+  M3 and M4 via pads on the hops' M4 tracks, and in the first routed top
+  (top-route-1) a sixth of the hops stepped down to M3 around them.
 * In the middle channel, the bank buses of the north tiles cross on M5 from
   the south tiles' ``ft_n_*`` pins to the north tiles' ``bank_*`` pins, at a
   0.288 um pitch. No M5 strap stands over that 33 um span of each column,
@@ -814,7 +813,7 @@ straps join them to M8. Three places get a different grid.
   of the bank's supply pins. A bank
   gets its own grid, with M5 straps at a 1.08 um pitch and M6 and M7 straps at
   2.7 um, down to the M8 mesh. With only the core's two M5 straps over each
-  bank, the static drop there was 2.5%.
+  bank, the static drop there was 2.5% (top-signoff-2).
 
 Clock tree
 ----------
@@ -858,15 +857,15 @@ For hold at FF, each west input must meet hold by itself (minimum delay 0 ps),
 and each east output must hold 30 ps past the edge (minimum delay -30 ps) to
 cover the skew between tile clock pins.
 
-The bank has a typical view only, so its figures carry 10%. Its 218 ps clock to
-output becomes 240 ps (196 ps early), and its 50 ps setup becomes 55 ps. The budget
-allows 40 ps for the wire between a bank pair and the tile's south edge, 150 ps
-for a feedthrough and 20 ps for the middle channel. A north tile reaches its
-bank through the feedthrough of the tile below, and the budgets cover that
-case. Read data arrive ``240 + 40 + 150 + 20 = 450 ps`` after the edge, and
-bank requests need ``20 + 150 + 40 + 55 = 265 ps`` after the tile for the
-channel, the feedthrough, the strip wiring and the bank's setup. The bank's own
-hold is met by buffers beside the bank, outside the tile.
+With the 10% derate, the bank's 218 ps clock to output becomes 240 ps (196 ps
+early), and its 50 ps setup becomes 55 ps. The budget allows 40 ps for the wire
+between a bank pair and the tile's south edge, 150 ps for a feedthrough and
+20 ps for the middle channel. A north tile reaches its bank through the
+feedthrough of the tile below, and the budgets cover that case. Read data
+arrive ``240 + 40 + 150 + 20 = 450 ps`` after the edge, and bank requests need
+``20 + 150 + 40 + 55 = 265 ps`` after the tile for the channel, the
+feedthrough, the strip wiring and the bank's setup. The bank's own hold is met
+by buffers beside the bank, outside the tile.
 
 .. list-table:: Tile port budgets, from the tile's mean clock arrival
    :header-rows: 1

@@ -76,7 +76,7 @@ The larger setup checks also move the top. Through the new SS view, ``g_tile[8].
 setup by 16.5 ps, which the old view hid. That path was not timed flat, and neither were the shift mode, the
 typical corner, the bank and feedthrough ports or the paths from tile outputs into top registers. The
 clock pin's slew still comes in ideal, which cancels on a hop but not between tile and top. The top was
-laid out with the old views, and no layout stage was run again.
+laid out with the old views, and only its Vt stage was run again on the new ones (top-vt-4).
 
 ``make -k view-check`` at 3d0361c, on the views of top-signoff-5 and the views written by ``make handoff``
 from the same tile database, gave the same figures and fails on the same 14 hops at each corner (FF: worst

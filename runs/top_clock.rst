@@ -124,7 +124,7 @@ wires, and only the routed, extracted figures can say whether the trunk rule bri
 across the tiles, the scan shift simulation and sign-off are not part of these runs.
 
 Trees on the committed scripts
------------------------------
+------------------------------
 
 The scan, tree and routing stages went into the repository at bc0cd3c and ran on the netlist of 3,880 flops.
 The scan stage stitched six chains of 647, 647, 647, 647, 647 and 645 flops, chain 0 holding the 89 fabric

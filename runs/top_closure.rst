@@ -76,7 +76,7 @@ Tile views and top-vt-4
 -----------------------
 
 The tile's Liberty views now take setup checks with a 320 ps input edge and raise every check to its derated
-value (runs/handoff_views.rst). With them the database of top-vt-2 read -16.5 ps at SS on
+value (see Tile timing views against flat timing). With them the database of top-vt-2 read -16.5 ps at SS on
 ``core_rst_n`` to ``g_tile[8].u_tile/rst_n``, a chain of seven LVT buffers into the view's 105 ps setup
 check. The Vt stage was run again on the ECO database of the second pass (top-eco-2) with the new views at
 3e99a16 (top-vt-4): 171 cells to SLVT, two swaps undone for hold, 16 crossings laid straight.

@@ -1,7 +1,7 @@
 Top grid and channels: second layout pass
 =========================================
 
-The first routed top (top-route-1, top-eco-1 in runs/top_route.rst) left 39 router markers on M5, a 2.5%
+The first routed top (top-route-1 and top-eco-1) left 39 router markers on M5, a 2.5%
 static drop at the banks, 1,405 channel crossings off their pins' layer and 37 pins over the slew limit. This
 pass changed the floorplan, the grid and the ECO, and took the top again from the macro stage to GDS on the
 unchanged tile views (tile-signoff-3) and the RTL of bc0cd3c. Every stage ran on eight threads.
@@ -43,21 +43,21 @@ Fixes
 Results
 -------
 
-=======================================  ==================  ==================
-Figure                                   first pass          this pass
-=======================================  ==================  ==================
-Placement setup WNS, ideal clocks        -45.0 ps            -91.4 ps
-Tree stage setup WNS, SS                 +7.0 ps             -13.9 ps
-Global route setup WNS, after 2 rounds   -70.7 ps            -115.4 ps
-Global route overflow                    0                   0
-Router markers per pass (0 to 6)         10,592 to 39        9,418, 1,221, 926, 10, 0
-Route stage setup WNS / TNS, SS          +8.8 ps / 0         -16.5 ps / -41.9 ps
-Route stage hold WNS, FF                 -12.1 ps            +4.8 ps
-Slew violations (flow report)            39                  7
-Clock insertion / skew, SS               560.4 / 56.2 ps     538.1 / 59.9 ps
-Cells, hold buffers (area share)         28,534, 2,763 (5.4%) 29,107, 3,245 (6.2%)
-Route stage run time, peak memory        61 min, 21 GB       68 min, 21 GB
-=======================================  ==================  ==================
+=======================================  ======================  ========================
+Figure                                   first pass              this pass
+=======================================  ======================  ========================
+Placement setup WNS, ideal clocks        -45.0 ps                -91.4 ps
+Tree stage setup WNS, SS                 +7.0 ps                 -13.9 ps
+Global route setup WNS, after 2 rounds   -70.7 ps                -115.4 ps
+Global route overflow                    0                       0
+Router markers per pass (0 to 6)         10,592 to 39            9,418, 1,221, 926, 10, 0
+Route stage setup WNS / TNS, SS          +8.8 ps / 0             -16.5 ps / -41.9 ps
+Route stage hold WNS, FF                 -12.1 ps                +4.8 ps
+Slew violations (flow report)            39                      7
+Clock insertion / skew, SS               560.4 / 56.2 ps         538.1 / 59.9 ps
+Cells, hold buffers (area share)         28,534, 2,763 (5.4%)    29,107, 3,245 (6.2%)
+Route stage run time, peak memory        61 min, 21 GB           68 min, 21 GB
+=======================================  ======================  ========================
 
 The route is clean. Setup is worse at every stage before extraction, and the worst endpoints are again the
 egress output registers behind ``m_axis_r_tready`` (for example ``m_axis_r_tdata[167]`` at -13.9 ps after
@@ -132,9 +132,9 @@ SLVT cells                               4,270 (14.7%)       4,400 (15.1%)
 Sign-off of this pass
 ---------------------
 
-top-signoff-3 (runs/top_signoff.rst) judged the ECO database: no marker from the router's checker, no short
+top-signoff-3 judged the ECO database: no marker from the router's checker, no short
 in LVS, no ``M5.AUX.3`` in DRC, a static drop of 1.46% on VDD and 1.36% on VSS (was 2.53% and 2.46%, limit
 2%), and no pin over the slew limit (was 37). Its one real failure is the -8.4 ps setup miss above.
 
 top-signoff-4 then judged the database of the Vt swap and gave SIGNOFF PASS (29 checks), with setup at SS
-+5.7 ps and hold at FF +6.9 ps (runs/top_signoff.rst).
++5.7 ps and hold at FF +6.9 ps.

@@ -2,8 +2,8 @@ Top placement on the routed tile's views
 ========================================
 
 The top was taken from synthesis to placement by ``make top-place`` on a clean clone of commit
-ea6b26b, with the abstract and the slow and fast Liberty views of the routed tile (the tile sign-off run of
-runs/tile_signoff.rst). Synthesis gave 22,127 cells and 3,879 flops beside the 16 tiles and 16 banks, so
+ea6b26b, with the abstract and the slow and fast Liberty views of the routed tile (tile-signoff-1).
+Synthesis gave 22,127 cells and 3,879 flops beside the 16 tiles and 16 banks, so
 six scan chains of 700 can hold the top's flops. Stage times were 47 s for synthesis, 15 s for the
 floorplan, pins and grid, and 352 s for placement on four threads (3.5 GB).
 

@@ -13,16 +13,16 @@ router. The global router found no overflow in any round, and used under 10% of 
 M4 and M6, 2.7% on M7), so the array's channels and strips are not crowded on average. Timing on global
 routes, slow corner for setup and fast corner for hold, in ps:
 
-=======================================  ===============  ===============  ===============
-Figure (global routes)                   before repair    round 1          round 2
-=======================================  ===============  ===============  ===============
-Setup WNS / TNS                          -124.1 / -31,743 -100.8 / -17,171 -70.7 / -10,708
-Hold WNS, fast                           -22.3            +1.2             +5.5
-Cells (without taps and fill)            27,651           28,458           28,534
-Hold buffers (share of cell area)        1,924 (3.8%)     2,696 (5.3%)     2,763 (5.4%)
-SLVT share of cells                      13.7%            13.7%            14.2%
-Wire length                                               741.6 mm         743.1 mm
-=======================================  ===============  ===============  ===============
+=======================================  =================  =================  =================
+Figure (global routes)                   before repair      round 1            round 2
+=======================================  =================  =================  =================
+Setup WNS / TNS                          -124.1 / -31,743   -100.8 / -17,171   -70.7 / -10,708
+Hold WNS, fast                           -22.3              +1.2               +5.5
+Cells (without taps and fill)            27,651             28,458             28,534
+Hold buffers (share of cell area)        1,924 (3.8%)       2,696 (5.3%)       2,763 (5.4%)
+SLVT share of cells                      13.7%              13.7%              14.2%
+Wire length                                                 741.6 mm           743.1 mm
+=======================================  =================  =================  =================
 
 The tree stage had read +7.0 ps on placement estimates. The worst endpoints on global routes are the egress
 output registers (``m_axis_r_tdata`` and ``m_axis_r_tuser``), whose load enable follows ``m_axis_r_tready``

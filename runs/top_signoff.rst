@@ -3,8 +3,8 @@ Top sign-off runs
 
 Each run judges ``qra_top`` with the tiles as hardened blocks: the tiles' layout comes from their GDS, their
 timing from their Liberty views (``qra_tile_slow.lib`` and so on), and the flat view across both levels from
-the project's own flat-timing and clock-tree scripts (``make levels``). The tile's own full run on the same
-GDS is tile-signoff-3, and tile-signoff-4 with the present bench (both SIGNOFF PASS).
+the project's own flat-timing and clock-tree scripts (``make levels``). The tile's GDS is that of
+tile-signoff-3, which tile-signoff-4 and tile-signoff-5 judged again with later benches (all SIGNOFF PASS).
 
 First run: the routed top before the ECO (top-signoff-1)
 ---------------------------------------------------------
@@ -20,7 +20,7 @@ These checks failed:
   ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``, ``s_axis_row_tuser[7:5]``) and the 7 R-TUSER bits that it
   fixes at zero were not listed. They are listed now, with the interface's reasons (commit 8417cca).
 * lvs: one short, ``VSS to north_read_address[70] to north_read_address[82] to north_read_data[1016]``,
-  the router's M5 markers at the bottom of the middle channel (runs/top_route.rst).
+  the router's M5 markers at the bottom of the middle channel.
 * electrical: 37 pins over the 320 ps slew limit at SS (29 at TT, 33 at FF), worst ``input428/A`` at
   388.5 ps, the input buffer of a port placed far from its pin, and the 30-odd loads of one high-fanout net
   at 340 to 350 ps. The flow repairs slew on global routes only, and the ECO does not run ``repair_design``.
@@ -68,7 +68,7 @@ exceptions. Reported when this record was written:
   first run.
 * FAIL exceptions: the two new shift-mode hold exceptions (``constraints/qra_top.shift.sdc`` lines 65 and
   67) match no path in the check's own search, although they removed the 37 hold misses in a trial session.
-  Not understood yet; listed as open.
+  Named by their D pins at 34db0d7, they pass in top-signoff-3.
 * PASS after that: parasitics, corners, slack (36 of 36: setup and hold in both modes at SS, TT and FF;
   functional setup +2.0 ps at SS and hold +1.4 ps at FF), clocks (16 of 16), constrained (19 of 19) and
   sdc (21 of 21).
@@ -113,7 +113,7 @@ Third run: the second layout pass (top-signoff-3)
 -------------------------------------------------
 
 ``signoff run signoff/qra_top.toml -j 8 --record`` on the ECO database of the second layout pass
-(top-eco-2, runs/top_grid.rst), at commit 3f2e5ec, with the bench of aad6208 and the shift constraints of
+(top-eco-2), at commit 3f2e5ec, with the bench of aad6208 and the shift constraints of
 34db0d7. It started with the pending list of the earlier runs, so the rows for the router shorts, the M5
 markers, the IR drop and slew were still in it, and signoff judged every check against that list.
 
@@ -165,7 +165,8 @@ crossings-straight                FAIL: 7,770 of 7,784 hops and 727 of 904 bank 
 The rise insertion at SS is now inside 595 ps, and the skew still fails at every corner. The earliest sinks
 are top registers (``dropped_beats[29]`` at SS, ``link_row_data[8680]`` at TT) and banks, and the latest
 is a register of tile 0's residual buffer, so the derated spread between the top's own tree and the tiles'
-trees is the cause, as before. The straight-crossing misses are explained in runs/top_grid.rst.
+trees is the cause, as before. The straight-crossing misses are explained in the record of the second
+layout pass.
 
 .. image:: pictures/qra_top_route.png
 
@@ -174,8 +175,8 @@ The picture is the ECO database of the second layout pass (top-eco-2).
 Fourth run: the Vt swap (top-signoff-4)
 ---------------------------------------
 
-``signoff run signoff/qra_top.toml -j 8 --record`` on the final database of the Vt-swap stage (top-vt-2,
-runs/top_grid.rst) at commit bfae776, the same layout as top-signoff-3 with 160 cells swapped to SLVT.
+``signoff run signoff/qra_top.toml -j 8 --record`` on the final database of the Vt-swap stage (top-vt-2)
+at commit bfae776, the same layout as top-signoff-3 with 160 cells swapped to SLVT.
 A first run on the 10 ps swap of ef0b814 was stopped after its timing check had read -1.7 ps at SS on one
 input path, and the margin went up to 20 ps. The run took 72 minutes and ended::
 
@@ -298,8 +299,8 @@ the internal figure.
 Fifth run: the new tile views (top-signoff-5)
 ---------------------------------------------
 
-``signoff run signoff/qra_top.toml -j 8 --record`` at commit 472a3cb on the database of top-vt-4
-(runs/top_closure.rst): the second pass's ECO database, swapped again on the tile views that now take setup
+``signoff run signoff/qra_top.toml -j 8 --record`` at commit 472a3cb on the database of top-vt-4: the
+second pass's ECO database, swapped again on the tile views that now take setup
 with a 320 ps input edge and derated checks, with 16 crossings laid straight. It took 69 minutes and ended::
 
     PASS  slack        36 of 36 items passed, 2305 s

@@ -38,3 +38,14 @@ area in um2. Records are in the .rst files named in the last column.
 | top-vt-4 | qra_top | 3e99a16 (ECO database top-eco-2, new tile views) | Vt swap, 171 cells, 16 crossings straightened, GDS | +5.7 (`make top-report`) | 0 | +6.9 (`make top-report`) | | | 29,117 | 3,802 | top_closure.rst |
 | top-signoff-5 | qra_top | 472a3cb (database of top-vt-4) | full `signoff`: PASS, 29 checks | +5.7 `signoff` | 0 | +6.9 `signoff` | | 0 | 29,117 | 3,802 | top_signoff.rst |
 | tile-signoff-5 | qra_tile | 472a3cb (database of tile-signoff-3) | `signoff --release`: PASS, 28 checks | +17.6 | 0 | +6.1 | 0 | 0 | 28,647 | 4,307 | tile_signoff.rst |
+| tile-signoff-6 | qra_tile | ff05225, clean checkout, built by `make -k signoff` | `signoff --record`: PASS, 26 checks | +17.6 | 0 | +6.1 | 0 | 0 | 28,647 | 4,307 | clean_build.rst |
+| tile-signoff-7 | qra_tile | ff05225 (database of tile-signoff-6) | `signoff --release`: PASS, 28 checks | +17.6 | 0 | +6.1 | 0 | 0 | 28,647 | 4,307 | clean_build.rst |
+| top-place-4 | qra_top | ff05225, clean checkout | placement | -130.0 | -24726 | | | | | | clean_build.rst |
+| top-cts-7 | qra_top | ff05225, clean checkout | clock tree; run stopped in global route | -52.0 | -10982 | +14.8 | | | 27,689 | 3,694 | clean_build.rst |
+| top-place-5 | qra_top | f36b306 | placement, egress control beside its port | -10.3 | -528 | | | | | | clean_build.rst |
+| top-cts-8 | qra_top | f36b306 | clock tree | +20.7 | 0 | +14.8 | | | 27,699 | 3,681 | clean_build.rst |
+| top-route-4 | qra_top | f36b306 | detailed route, extracted | -5.5 | -121 | +2.2 | 0 | 0 router markers | 28,627 | 3,767 | clean_build.rst |
+| top-eco-4 | qra_top | f36b306 | ECO | +20.6 | 0 | +5.5 | | 52 router markers | 28,633 | 3,769 | clean_build.rst |
+| top-vt-5 | qra_top | f36b306, GDS of 61d9065 | Vt swap (no cell), reports, GDS | +20.6 (`make top-report`) | 0 | +7.2 (`make top-report`) | | 52 router markers | 28,633 | 3,769 | clean_build.rst |
+| top-signoff-6 | qra_top | f36b306 (database of top-vt-5) | `signoff --record`, stopped after lvs failed on the GDS | | | | | | | | clean_build.rst |
+| top-signoff-7 | qra_top | 61d9065 (database of top-vt-5) | full `signoff --record`: FAIL, 28 passed, electrical failed (slew, 2 pins) | +20.6 `signoff` | 0 | +7.2 `signoff` | | 0 | 28,633 | 3,769 | clean_build.rst |
