@@ -20,10 +20,9 @@ Hand-off views
 
 ``make handoff`` gathers the views from the final databases of both levels
 into ``build/handoff``, with a manifest. It starts no layout stage, so it runs
-after ``make tile-finish`` and ``make top-gds``. The signed-off top database,
-top-vt-4, is the ECO database of the second layout pass (scripts of 3f2e5ec)
-with the Vt stage of 3e99a16, and no single run of the present scripts has
-rebuilt it.
+after ``make tile-finish`` and ``make top-gds``. The present top database is
+top-vt-5, laid out with the committed scripts (f36b306, GDS of 61d9065). Its
+sign-off run fails on two slew pins, so it is not signed off.
 
 .. list-table::
    :header-rows: 1
