@@ -253,6 +253,116 @@ if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_re
   }
 }
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+
+# Drivers sized on extracted wires
+# repair_design judges a net on estimated wires and can pass a driver whose routed wire is longer: on the fifth
+# layout pass two scan wires of 140 and 210 um into tiles 9 and 10 left place10780/Y at 340 ps and
+# place10748/A at 321 ps (limit 320 ps at SS). Every pin over 95% of the limit on the route's extracted wires
+# has its net's driver, a buffer or an inverter, taken one drive strength up in the same Vt flavour, until the
+# pin is under it or the driver is the strongest of its kind. Resized cells are placed and routed again below.
+proc slew_misses {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  # A design limit above the kit's leaves each cell pin its Liberty limit (320 ps) again, and the tiles' pins,
+  # which the view gives none, unjudged as before.
+  set_max_transition 1e6 [current_design]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+      lappend pins $pin $slew
+    }
+  }
+  return $pins
+}
+# The next stronger buffer or inverter of a master, or nothing
+proc stronger_master {master} {
+  if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> kind drive fast flavour]} {
+    return {}
+  }
+  set best {}
+  foreach lib_cell [get_lib_cells */${kind}x*_ASAP7_75t_$flavour] {
+    set name [get_name $lib_cell]
+    if {![regexp "^${kind}x(\\d+)(f?)_ASAP7_75t_$flavour\$" $name -> other other_fast]} continue
+    if {[get_property $lib_cell dont_use] || [[ord::get_db] findMaster $name] eq "NULL"} continue
+    set rank [expr {$other * 2 + ($other_fast eq "f")}]
+    if {$rank <= $drive * 2 + ($fast eq "f")} continue
+    if {![llength $best] || $rank < [lindex $best 0]} {
+      set best [list $rank $name]
+    }
+  }
+  return [lindex $best 1]
+}
+set slew_sized {}
+set slew_left {}
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set misses [slew_misses [expr {0.95 * 320.0}]]
+  set drivers {}
+  set slew_left {}
+  set block_pins 0
+  foreach {pin slew} $misses {
+    # A pin of a cell, or a port. The database keeps the brackets of a tile's name escaped.
+    set cut [string last / $pin]
+    if {$cut < 0} {
+      set term [$block findBTerm $pin]
+    } else {
+      set inst_name [string range $pin 0 [expr {$cut - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      }
+      # A tile's or a bank's pin has no limit of its own here: the top reads the tile through its view, whose
+      # input capacitance is not the wire that sign-off's flat run sees, and the pin's first cell is judged there.
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        incr block_pins
+        continue
+      }
+      set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$cut + 1}] end]]}]
+    }
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      error "slew sizing: $pin names no connected pin of the database"
+    }
+    set net [$term getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set next {}
+    if {$driver ne "NULL" && ![$net isDoNotTouch] && ![$driver isDoNotTouch] && [$net getSigType] ne "CLOCK"} {
+      set next [stronger_master [[$driver getMaster] getName]]
+    }
+    if {$next eq ""} {
+      lappend slew_left "$pin [format %.1f $slew] ps"
+    } else {
+      dict set drivers [$driver getName] $next
+    }
+  }
+  puts "eco: slew pass $pass, [expr {[llength $misses] / 2 - $block_pins}] cell pins and ports over\
+    [expr {0.95 * 320.0}] ps ($block_pins tile and bank pins not judged), [dict size $drivers] drivers sized up"
+  if {![dict size $drivers]} break
+  dict for {name master} $drivers {
+    set from [[[$block findInst $name] getMaster] getName]
+    replace_cell $name $master
+    if {![dict exists $slew_sized $name]} {
+      dict set slew_sized $name $from
+    }
+  }
+  # The resized cells' nets lost their extracted wires: they are read again.
+  foreach corner {slow fast} {
+    read_spef -corner $corner $top_dir/5_3_route.spef
+  }
+}
+set listing [open $top_dir/6_eco_slew.rpt w]
+puts $listing "# driver, master before, master after"
+dict for {name from} $slew_sized {
+  puts $listing "$name $from [[[$block findInst $name] getMaster] getName]"
+}
+foreach entry $slew_left {
+  puts $listing "left over 95% of the limit: $entry"
+}
+close $listing
+puts [exec cat $top_dir/6_eco_slew.rpt]
 write_top_summary $top_dir/6_eco_repaired.rpt
 puts [exec cat $top_dir/6_eco_repaired.rpt]
 

@@ -10,7 +10,9 @@ HANDOFF_TOP ?= $(abspath $(TOP_DIR))
 HANDOFF_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/qra_tile_$(corner).lib)
+HANDOFF_LATE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/qra_tile_$(corner).lib)
+HANDOFF_EARLY_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/qra_tile_$(corner)_early.lib)
+HANDOFF_LIBS := $(HANDOFF_LATE_LIBS) $(HANDOFF_EARLY_LIBS)
 HANDOFF_SPEFS := $(foreach level,qra_tile qra_top,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).spef))
 HANDOFF_SDCS := $(foreach level,qra_tile qra_top,$(foreach mode,func shift,$(HANDOFF_DIR)/$(level).$(mode).sdc))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/qra_tile.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/qra_tile.pins \
@@ -23,7 +25,7 @@ handoff: $(HANDOFF_DIR)/manifest.txt
 # Each view leaves its manifest line in the log folder: the file, its corner, the commit of the checkout that
 # wrote it and the database or file it came from.
 HANDOFF_COMMIT = $(shell git describe --always --dirty 2>/dev/null || echo unknown)
-handoff_corner = $(or $(if $(findstring _slow.,$(1)),SS),$(if $(findstring _typical.,$(1)),TT),$(if $(findstring _fast.,$(1)),FF),any)
+handoff_corner = $(or $(if $(findstring _slow,$(1)),SS),$(if $(findstring _typical,$(1)),TT),$(if $(findstring _fast,$(1)),FF),any)
 
 define handoff_entry
 	@mkdir -p $(HANDOFF_LOGS)
@@ -71,7 +73,7 @@ $(HANDOFF_DIR)/qra_top_%.spef: $(HANDOFF_TOP)/final.spef $(HANDOFF_RULES)
 	$(handoff_spef)
 
 # Tile timing views, one corner a session, written from the routed tile and moved into the hand-off
-$(HANDOFF_DIR)/qra_tile_%.lib: flow/views.tcl $(TILE_COMMON) constraints/qra_tile.func.sdc \
+$(HANDOFF_LATE_LIBS): $(HANDOFF_DIR)/qra_tile_%.lib: flow/views.tcl $(TILE_COMMON) constraints/qra_tile.func.sdc \
 		$(HANDOFF_TILE)/final.odb $(HANDOFF_TILE)/final.spef
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	$(TILE_TIME) env TILE_BUILD_DIR=$(HANDOFF_TILE) VIEW_DIR=$(abspath $(HANDOFF_LOGS)) VIEW_CORNER=$* \
@@ -80,6 +82,21 @@ $(HANDOFF_DIR)/qra_tile_%.lib: flow/views.tcl $(TILE_COMMON) constraints/qra_til
 	@test -s $(HANDOFF_LOGS)/qra_tile_$*.lib || (echo "handoff: no $* view written"; exit 1)
 	mv $(HANDOFF_LOGS)/qra_tile_$*.lib $@
 	$(call handoff_entry,$(HANDOFF_TILE)/final.odb with final.spef)
+
+# Early timing views, one corner a session: the view above with each arc to an output at its earliest arrival,
+# for a top's hold (read_liberty -min beside the view with -max)
+$(HANDOFF_EARLY_LIBS): $(HANDOFF_DIR)/qra_tile_%_early.lib: $(HANDOFF_DIR)/qra_tile_%.lib flow/views.tcl $(TILE_COMMON) \
+		constraints/qra_tile.func.sdc $(HANDOFF_TILE)/final.odb $(HANDOFF_TILE)/final.spef
+	@mkdir -p $(HANDOFF_LOGS)
+	cp $< $(HANDOFF_LOGS)/qra_tile_$*.lib
+	$(TILE_TIME) env TILE_BUILD_DIR=$(HANDOFF_TILE) VIEW_DIR=$(abspath $(HANDOFF_LOGS)) VIEW_CORNER=$* VIEW_SIDE=early \
+		$(TILE_OPENROAD) flow/views.tcl > $(HANDOFF_LOGS)/view_$*_early.log 2>&1 \
+		|| (tail -n 30 $(HANDOFF_LOGS)/view_$*_early.log; exit 1)
+	@tail -n 1 $(HANDOFF_LOGS)/view_$*_early.log
+	@test -s $(HANDOFF_LOGS)/qra_tile_$*_early.lib || (echo "handoff: no $* early view written"; exit 1)
+	mv $(HANDOFF_LOGS)/qra_tile_$*_early.lib $@
+	rm $(HANDOFF_LOGS)/qra_tile_$*.lib
+	$(call handoff_entry,$(HANDOFF_TILE)/final.odb with final.spef and qra_tile_$*.lib)
 
 # Top layout with the tiles merged and the banks drawn as the kit's abstract
 HANDOFF_BANK_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef

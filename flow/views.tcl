@@ -34,6 +34,114 @@ set data_inputs [all_inputs -no_clocks]
 set_input_transition -max 320 $data_inputs
 set_input_transition -min 0 $data_inputs
 
+# Early view
+# write_timing_model gives each arc to an output the latest arrival at that output, and a top that reads one view
+# takes the same table for hold: on the fifth layout pass the hops read up to 16.3 ps more hold through the view
+# than flat at SS. With VIEW_SIDE=early the session writes ${design}_${corner}_early.lib: the view written before
+# at this corner, with each arc to an output made earlier by the gap between the output's latest and earliest
+# arrival from the arc's start (the registers for an arc from clk, the input for a feedthrough). Both arrivals are
+# measured without derates, as the model's are. A top reads it with read_liberty -min and the view with -max.
+if {[info exists ::env(VIEW_SIDE)] && $::env(VIEW_SIDE) eq "early"} {
+    set late_file $view_dir/${design}_$corner.lib
+    if {![file readable $late_file]} {
+        error "the early view starts from $late_file, which is not there"
+    }
+    foreach kind {cell_delay net_delay} {
+        set_timing_derate -early -$kind 1.0
+        set_timing_derate -late -$kind 1.0
+    }
+    set clocked_starts [all_registers -clock_pins]
+    # Arrival at the output on its worst path from a start, in ps: from the clock edge for a register path, as
+    # in the model's arc from clk, and from the input's own arrival for a feedthrough. A search filtered by its
+    # start is slow, so a register path is first taken unfiltered and kept when it starts at a register.
+    proc output_arrival {output start edge path_delay} {
+        global clocked_starts
+        set path_ends {}
+        if {$start eq "clk"} {
+            set path_ends [find_timing_paths -${edge}_to $output -path_delay $path_delay \
+                -group_path_count 1 -endpoint_path_count 1]
+            if {[llength $path_ends] && [[get_property [lindex $path_ends 0] startpoint] is_top_level_port]} {
+                set path_ends [find_timing_paths -from $clocked_starts -${edge}_to $output \
+                    -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1]
+            }
+        } else {
+            set path_ends [find_timing_paths -from [get_ports $start] -${edge}_to $output \
+                -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1]
+        }
+        if {[llength $path_ends] == 0} {
+            return ""
+        }
+        set points [get_property [lindex $path_ends 0] points]
+        set arrival [get_property [lindex $points end] arrival]
+        if {$start ne "clk"} {
+            set arrival [expr {$arrival - [get_property [lindex $points 0] arrival]}]
+        }
+        return $arrival
+    }
+    # Gap between the latest and earliest arrival, by output, arc start and edge
+    proc arc_gap {output start edge} {
+        set port [get_ports $output]
+        set late [output_arrival $port $start $edge max]
+        set early [output_arrival $port $start $edge min]
+        if {$late eq "" || $early eq ""} {
+            error "the arc from $start to $output has no $edge path to measure"
+        }
+        expr {max(0.0, $late - $early)}
+    }
+
+    set model [open $late_file]
+    set lines [split [read $model] \n]
+    close $model
+    set pin ""
+    set start ""
+    set arc_kind ""
+    set edge ""
+    set shifted 0
+    set gaps {}
+    set written {}
+    foreach line $lines {
+        if {[regexp {^library \(([^)]+)\)} $line -> name]} {
+            set line "library (${name}_early) \{"
+        } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set start ""
+            set arc_kind ""
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set start ""
+            set arc_kind ""
+        } elseif {[regexp {related_pin : "([^"]+)";} $line -> start]} {
+        } elseif {[regexp {timing_type : (\w+);} $line -> arc_kind]} {
+        } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+        } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+            set edge ""
+        } elseif {$edge ne "" && $arc_kind in {rising_edge combinational} &&
+                  [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head values tail]} {
+            if {![dict exists $gaps $pin $start $edge]} {
+                dict set gaps $pin $start $edge [arc_gap $pin $start $edge]
+            }
+            set gap [dict get $gaps $pin $start $edge]
+            set moved [lmap value [split $values ,] {format %.5f [expr {[string trim $value] - $gap}]}]
+            set line "$head[join $moved ,]$tail"
+            set edge ""
+            incr shifted
+        }
+        lappend written $line
+    }
+    set early_file $view_dir/${design}_${corner}_early.lib
+    set model [open $early_file w]
+    puts -nonewline $model [join $written \n]
+    close $model
+    set largest 0.0
+    dict for {pin starts} $gaps {
+        dict for {start edges} $starts {
+            dict for {edge gap} $edges {
+                set largest [expr {max($largest, $gap)}]
+            }
+        }
+    }
+    puts [format "early view: %d tables moved earlier, by up to %.1f ps" $shifted $largest]
+    exit
+}
+
 set lib_file $view_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
 report_checks -path_delay min_max -format end -digits 1 > $view_report

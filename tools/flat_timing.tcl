@@ -38,12 +38,18 @@ set sdc_file [require_file $project_root/constraints/qra_top.$mode.sdc]
 set signoff_dir $project_root/build/signoff
 set top_netlist [require_file [setting FLAT_TOP_NETLIST $signoff_dir/qra_top/layout/final.v]]
 # FLAT_TILE_LIB times the tiles through their Liberty view instead, to hold the view against the flat run.
+# FLAT_TILE_LIB_EARLY names the early view that goes with it, for the earliest arrivals.
 set tile_lib [setting FLAT_TILE_LIB ""]
+set tile_lib_early [setting FLAT_TILE_LIB_EARLY ""]
 if {$tile_lib eq ""} {
   set tile_netlist [require_file [setting FLAT_TILE_NETLIST $signoff_dir/qra_tile/layout/final.v]]
   set tile_spef [require_file [setting FLAT_TILE_SPEF $signoff_dir/qra_tile/parasitics/$process.spef]]
 } else {
   require_file $tile_lib
+  if {$tile_lib_early eq ""} {
+    fail "FLAT_TILE_LIB is set without its early view FLAT_TILE_LIB_EARLY"
+  }
+  require_file $tile_lib_early
 }
 # A top placed but not yet routed has no SPEF. FLAT_TOP_SPEF=none times its nets as ideal wires and says so.
 set top_spef [setting FLAT_TOP_SPEF $signoff_dir/qra_top/parasitics/$process.spef]
@@ -58,7 +64,8 @@ foreach lib [corner_libraries $process] {
 }
 read_liberty [require_file $lib_dir/fakeregfile_128x64.lib]
 if {$tile_lib ne ""} {
-  read_liberty $tile_lib
+  read_liberty -max $tile_lib
+  read_liberty -min $tile_lib_early
 }
 
 # Both netlists, linked flat

@@ -27,13 +27,14 @@ flat-timing-%:
 	set -o pipefail; env $(FLAT_VIEWS) FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
 		$(LEVEL_STA) tools/flat_timing.tcl 2>&1 | tee $(LEVELS_DIR)/flat_timing_$*.log | grep -v '^Warning'
 
-# Hops through the tile's hand-off Liberty view against the flat run, functional mode at SS and FF
+# Hops through the tile's hand-off Liberty views (late and early) against the flat run, functional mode at SS and FF
 # A hop that reads better through the view than flat fails.
 VIEW_LIBS ?= build/handoff
 view-check: $(addprefix view-check-,slow fast)
 
-view-check-%: flat-timing-func-% $(VIEW_LIBS)/qra_tile_%.lib
-	set -o pipefail; env $(FLAT_VIEWS) FLAT_TILE_LIB=$(VIEW_LIBS)/qra_tile_$*.lib FLAT_MODE=func FLAT_CORNER=$* \
+view-check-%: flat-timing-func-% $(VIEW_LIBS)/qra_tile_%.lib $(VIEW_LIBS)/qra_tile_%_early.lib
+	set -o pipefail; env $(FLAT_VIEWS) FLAT_TILE_LIB=$(VIEW_LIBS)/qra_tile_$*.lib \
+		FLAT_TILE_LIB_EARLY=$(VIEW_LIBS)/qra_tile_$*_early.lib FLAT_MODE=func FLAT_CORNER=$* \
 		$(LEVEL_STA) tools/flat_timing.tcl 2>&1 | tee $(LEVELS_DIR)/view_timing_$*.log | grep -v '^Warning'
 	$(PYTHON) tools/view_check.py $* $(LEVELS_DIR)/view_timing_$*.log $(LEVELS_DIR)/flat_timing_func-$*.log
 
