@@ -41,6 +41,10 @@ set_input_transition -min 0 $data_inputs
 # at this corner, with each arc to an output made earlier by the gap between the output's latest and earliest
 # arrival from the arc's start (the registers for an arc from clk, the input for a feedthrough). Both arrivals are
 # measured without derates, as the model's are. A top reads it with read_liberty -min and the view with -max.
+# The top's own wire delay from a view's arc differs a little from flat timing's, which sees the tile's last
+# driver: on the fifth layout pass two hops still read up to 1.4 ps more hold through the moved arcs than flat
+# at SS. Each moved arc is taken 3 ps earlier again for that.
+set early_guard 3.0
 if {[info exists ::env(VIEW_SIDE)] && $::env(VIEW_SIDE) eq "early"} {
     set late_file $view_dir/${design}_$corner.lib
     if {![file readable $late_file]} {
@@ -86,7 +90,7 @@ if {[info exists ::env(VIEW_SIDE)] && $::env(VIEW_SIDE) eq "early"} {
         if {$late eq "" || $early eq ""} {
             error "the arc from $start to $output has no $edge path to measure"
         }
-        expr {max(0.0, $late - $early)}
+        expr {max(0.0, $late - $early) + $::early_guard}
     }
 
     set model [open $late_file]
@@ -138,7 +142,8 @@ if {[info exists ::env(VIEW_SIDE)] && $::env(VIEW_SIDE) eq "early"} {
             }
         }
     }
-    puts [format "early view: %d tables moved earlier, by up to %.1f ps" $shifted $largest]
+    puts [format "early view: %d tables moved earlier, by up to %.1f ps with the %.1f ps guard" $shifted $largest \
+        $early_guard]
     exit
 }
 
