@@ -49,3 +49,5 @@ area in um2. Records are in the .rst files named in the last column.
 | top-vt-5 | qra_top | f36b306, GDS of 61d9065 | Vt swap (no cell), reports, GDS | +20.6 (`make top-report`) | 0 | +7.2 (`make top-report`) | | 52 router markers | 28,633 | 3,769 | clean_build.rst |
 | top-signoff-6 | qra_top | f36b306 (database of top-vt-5) | `signoff --record`, stopped after lvs failed on the GDS | | | | | | | | clean_build.rst |
 | top-signoff-7 | qra_top | 61d9065 (database of top-vt-5) | full `signoff --record`: FAIL, 28 passed, electrical failed (slew, 2 pins) | +20.6 `signoff` | 0 | +7.2 `signoff` | | 0 | 28,633 | 3,769 | clean_build.rst |
+| slew-sizing probe | qra_top | b80dc68 (ECO stage's sizing pass on top-vt-5's database and SPEF) | probe, not written back | | | | | | | | release.rst |
+| view-check-early | qra_top | 23e2cf0 (early tile views on top-signoff-7's views) | view check by hand (the scripts of `make view-check`): PASS at SS and FF | | | | | | | | release.rst |
