@@ -60,7 +60,10 @@ release:
 own-checks: tile-finish top-gds
 	$(MAKE) -k scan-shift-tile scan-shift-top scan-paths-tile scan-paths-top scan-paths-selftest four-state levels
 
-signoff: signoff-tile signoff-top own-checks
+# The checks across the levels read the netlists and parasitics that the sign-off runs write, so they run
+# after both, whatever their verdicts.
+signoff:
+	status=0; $(MAKE) -k signoff-tile signoff-top || status=1; $(MAKE) -k own-checks || status=1; exit $$status
 
 # Everything that CI runs
 # The sign-off run of the bench, coverage and mutants shares no file with the tile and top

@@ -11,18 +11,18 @@ leave to the DMA on two AXI4-Stream ports of the core clock, and the fabric
 reaches the registers over AHB-Lite. The ports and their behaviour are given in
 the interface specification, and the design in the specification.
 
-The block is not signed off. Both levels give SIGNOFF PASS, but two of the
-project's own checks still fail (see Known limits). Measured figures name the
-run and commit that gave them, and the run records keep the reports.
+Both levels give SIGNOFF PASS from one build of a clean checkout of 23e2cf0,
+signed off at 9f65315 (tile-signoff-8, top-signoff-8), and the project's own
+checks pass on that build. Measured figures name the run and commit that gave
+them, and the run records keep the reports.
 
 Hand-off views
 ==============
 
 ``make handoff`` gathers the views from the final databases of both levels
 into ``build/handoff``, with a manifest. It starts no layout stage, so it runs
-after ``make tile-finish`` and ``make top-gds``. The present top database is
-top-vt-5, laid out with the committed scripts (f36b306, GDS of 61d9065). Its
-sign-off run fails on two slew pins, so it is not signed off.
+after ``make tile-finish`` and ``make top-gds``. The present databases are
+those of the build of 23e2cf0 (top-vt-6 and its tile).
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +47,15 @@ sign-off run fails on two slew pins, so it is not signed off.
        Setup checks are taken with a 320 ps input edge (the slew limit) and
        hold checks with an ideal one, and every check is measured again with
        the 5% derates and raised where that reads larger.
+   * - Early Liberty
+     - ``qra_tile``
+     - ``qra_tile_CORNER_early.lib`` for each corner, to be read with
+       ``read_liberty -min`` beside the model above (``-max``). The model
+       writer builds every arc to an output from the latest arrival only, so
+       this copy moves each such arc earlier by the gap between the output's
+       latest and earliest arrival from the arc's start, measured without
+       derates as the model is, and by 3 ps more. Read alone, the model above
+       launches hold paths from the tile as late as setup paths.
    * - Pin order
      - ``qra_tile``
      - One line a signal port with its edge, layer and centre in um, edge by
@@ -76,13 +85,28 @@ sign-off run fails on two slew pins, so it is not signed off.
        netlist.
 
 The views were timed against the flat netlists on every tile-to-tile hop in
-``func`` mode (``make view-check`` at 3d0361c, on the views of top-signoff-5).
-Setup through the views is never better than flat, by 18.5 ps at SS and
-11.2 ps at FF on the worst hop. Hold through the views still reads better than
-flat (see Known limits), because a scalar model has one clock-to-output arc,
-taken from the late arrival, for hold launch as well. The hops keep a flat
-hold slack of +64.2 ps at FF, and a path between the top and a tile pin should
-keep about 20 ps of hold margin through the view.
+``func`` mode (``make view-check`` on top-signoff-8's views, 9f65315), with the
+early views read for hold. No hop reads better through the views than flat.
+
+.. list-table:: Worst hop slack through the views less flat slack, in ps
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Check
+     - SS
+     - FF
+   * - Setup
+     - -18.5
+     - -12.4
+   * - Hold
+     - -2.9
+     - -2.8
+   * - Hold, east turn
+     - -31.8
+     - -15.6
+
+Without the early views, hold through the late views alone read up to 16.3 ps
+better than flat at SS and 8.6 ps at FF on the same hops.
 
 Clocks and modes
 ================
@@ -166,8 +190,7 @@ Clock insertion delay and skew
 ==============================
 
 The SoC tree must meet the block at the ``clk`` port on the west edge, on M4,
-between the banks and the south row of tiles (y = 65.724 um in the
-layout of top-vt-4). From there the block's root buffer in the west strip feeds
+between the banks and the south row of tiles (y = 65.724 um). From there the block's root buffer in the west strip feeds
 two trunks, one along the bank strip and one along the middle channel, and
 each tile's own tree starts at the clock pin in the middle of its south edge.
 ``hclk`` enters on the west edge near the north end (y = 272.556 um).
@@ -188,33 +211,33 @@ falling edge are given as figures only.
      - Run, commit
    * - Insertion delay
      - SS
-     - 548.6
+     - 552.3
      - 595
-     - top-signoff-5, 472a3cb
+     - top-signoff-8, 9f65315
    * - Skew
      - SS / TT / FF
-     - 63.4 / 53.0 / 54.3
+     - 57.5 / 54.1 / 55.3
      - 100
-     - top-signoff-5, 472a3cb
+     - top-signoff-8, 9f65315
    * - Spread with 5% derates, earliest early to latest late
      - SS / TT / FF
-     - 130.9 / 107.5 / 100.8
+     - 129.1 / 107.4 / 102.1
      - figure only
-     - top-signoff-5, 472a3cb
+     - top-signoff-8, 9f65315
    * - Falling edge, latest arrival without derates
      - SS
-     - 594.6
+     - 599.3
      - figure only
-     - top-signoff-5, 472a3cb
+     - top-signoff-8, 9f65315
    * - Tile clock pins (flow)
      - SS
-     - 337.9 to 356.5
+     - 332.4 to 360.4
      -
-     - top-route-2, 3f2e5ec
+     - top-route-5, 23e2cf0
 
-The earliest sinks are top registers and banks (``dropped_beats[29]`` at SS,
-the write clock of bank 11 at TT and FF) and the latest is a register of tile
-0's residual buffer.
+The earliest sink is the write clock of bank 11 at every corner and the latest
+a register of tile 0's residual buffer. The figures are those of ``make
+clock-tree`` on the netlists and parasitics of the sign-off run named.
 
 Power
 =====
@@ -249,28 +272,30 @@ budget.
      - Limit
      - Run, commit
    * - Top drop, VDD
-     - 1.46%
+     - 1.21% (8.5 mV)
      - 2.0%
-     - top-signoff-5, 472a3cb
+     - top-signoff-8, 9f65315
    * - Top drop, VSS
-     - 1.36%
+     - 1.31% (9.2 mV)
      - 2.0%
-     - top-signoff-3, 3f2e5ec
+     - top-signoff-8, 9f65315
    * - Tile drop
      - 0.18% (1.3 mV)
      - 1.0%
-     - tile-signoff-2, 18e8600
-   * - Top power, bench workload
+     - tile-signoff-8, 23e2cf0
+   * - Top power, bench workload, TT
      - 191.9 mW
      -
-     - top-signoff-5, 472a3cb
-   * - Tile power, bench workload
+     - top-signoff-8, 9f65315
+   * - Tile power, bench workload, TT
      - 2.33 mW
      -
-     - tile-signoff-2, 18e8600
+     - tile-signoff-8, 23e2cf0
 
-The worst drop in the top is in the bank strip. The repository does not say
-which cells the top's power figure includes.
+The worst drop in the top is in the bank strip (VSS at bank 14, VDD at the
+clock head of bank pair 6). The top's power figure counts each tile at the
+2.33 mW of its own run and each bank at its Liberty power plus 3 mW, so 179.7 mW
+of the 191.9 mW are the tiles and banks.
 
 Scan
 ====
@@ -286,12 +311,12 @@ Scan
    * - ``qra_top``
      - 6
      - ``scan_in[5:0]``, ``scan_out[5:0]``
-     - 647, 647, 647, 647, 647, 645 (top-signoff-5, 472a3cb)
+     - 647, 647, 647, 647, 647, 645 (top-vt-6, 23e2cf0)
    * - ``qra_tile``
      - 8 a tile
      - ``scan_tile_in``, ``scan_tile_out``, tile ``j`` on bits ``8j+7`` to
        ``8j``
-     - 521 or 522 (tile-signoff-3, 2c0a1af)
+     - 521 or 522 (tile of 23e2cf0)
 
 All chains come out to ports on the west edge, which the chip's test
 controller connects to its scan routing. Shift runs at 100 MHz with
@@ -326,11 +351,11 @@ Physical
      - M5
      - centred on the tile array, 0.192 um apart
 
-The west edge holds 387 signal pins and the south edge 550 (top-place-3,
-3f2e5ec). The block routes signals on M1 to M7 and carries power on M8 and M9,
+The west edge holds 387 signal pins and the south edge 550 (top-place-6,
+23e2cf0). The block routes signals on M1 to M7 and carries power on M8 and M9,
 so chip-level routing must go around it.
 
-The channels between the tiles are 9.96 um wide (top-place-3) and carry only
+The channels between the tiles are 9.96 um wide (top-place-6) and carry only
 the tile-to-tile hops, which cross them straight between aligned pins. The
 middle channel between the two rows also carries the north tiles' bank buses
 on M5. The east turn from tile 7 to tile 8 is the only hop routed in
@@ -346,18 +371,15 @@ Known limits
    * - Limit
      - Figure
      - Run, commit
-   * - Straight bank crossings of the middle channel
-     - 729 of 904 (175 carry a hold buffer on the north tiles' side)
-     - top-vt-4, 3e99a16
-   * - Tile views, hold against flat timing
-     - up to 17.1 ps better than flat at SS, 9.3 ps at FF
-     - view check, b3d66a3
    * - Tile tree insertion delay at SS
      - 188 ps against its 180 ps share
-     - tile-signoff-2, 18e8600
+     - tile-signoff-8, 23e2cf0
    * - DRC windows judged by sign-off
      - 426 of 2,128
-     - top-signoff-4, bfae776
+     - top-signoff-8, 9f65315
+   * - Router markers left by the top's ECO stage
+     - 52, clock nets against the rails; sign-off's drc and routing pass
+     - top-eco-5, 23e2cf0
    * - Bank timing and power
      - typical-only model with a 10% derate, estimates
      - every run

@@ -29,7 +29,7 @@ handoff_corner = $(or $(if $(findstring _slow,$(1)),SS),$(if $(findstring _typic
 
 define handoff_entry
 	@mkdir -p $(HANDOFF_LOGS)
-	@printf '%-22s %-6s %-14s %s\n' $(notdir $@) $(call handoff_corner,$@) $(HANDOFF_COMMIT) "$(1)" \
+	@printf '%-27s %-6s %-14s %s\n' $(notdir $@) $(call handoff_corner,$@) $(HANDOFF_COMMIT) "$(1)" \
 		> $(HANDOFF_LOGS)/$(notdir $@).entry
 endef
 
@@ -117,7 +117,7 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS)
 	@{ echo "# Camaqua-QRA hand-off views, written by flow/handoff.mk"; \
 	   echo "# Corners: SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C. Each SPEF is the one extraction with the kit's rcx_patterns.rules."; \
 	   echo "# The SDC files source the sign-off command's sdc.tcl for the mean clock arrival at the registers."; \
-	   printf '%-22s %-6s %-14s %s\n' "# file" corner commit source; \
+	   printf '%-27s %-6s %-14s %s\n' "# file" corner commit source; \
 	   for view in $^; do cat $(HANDOFF_LOGS)/$$(basename $$view).entry; done; } > $@.new
 	mv $@.new $@
 	@cat $@

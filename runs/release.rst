@@ -65,3 +65,91 @@ The check was run by hand with the scripts that ``make view-check`` calls (``too
 ``FLAT_TILE_LIB`` and ``FLAT_TILE_LIB_EARLY``, then ``tools/view_check.py``), on top-signoff-7's netlist and
 SPEF and the flat logs of that database, with views written from the tile of ff05225, which the build of
 23e2cf0 reproduces bit for bit.
+
+Build of 23e2cf0 from a clean checkout
+--------------------------------------
+
+The checkout was a fresh clone of 23e2cf0 with ``build/`` linked to an empty folder, and the command was
+``make -k -j 2 signoff THREADS=8`` (started 03:07 UTC). Before the top's sign-off began, the checkout was
+moved to 9f65315, which changes only ``signoff/pending``, the README and these records: the sign-off command
+fails a run on a pending row under which nothing fails, and the slew rows were expected to go.
+
+The tile came out bit for bit equal to the clean build of ff05225 (``final.def``, ``final.v``, the LEF and
+the Liberty views), and the top equal to the fifth pass up to the route stage (the placement, tree, global
+route and route reports are identical). The ECO stage is where the new scripts first act:
+
+==========================================  =======================  =======================
+Top, flow                                   fifth pass (top-eco-4)   23e2cf0 (top-eco-5)
+==========================================  =======================  =======================
+Drivers sized on extracted wires            \-                       5 (place10780, wire12032,
+                                                                     wire14908, wire14909,
+                                                                     wire14912)
+Slew misses after the ECO, flow's report    place10780/Y 340.2 ps    none
+Setup / hold after the ECO (SS / FF)        +20.6 / +5.5 ps          +20.6 / +5.5 ps
+Router markers after the ECO                52                       52
+Vt swap                                     none needed              none needed
+``make top-report``, func, SS setup / hold  +20.6 / +17.0 ps         +20.6 / +17.0 ps
+``make top-report``, func, FF setup / hold  +167.5 / +7.2 ps         +167.5 / +7.2 ps
+==========================================  =======================  =======================
+
+The sizing pass ran its six rounds. Three pins stayed listed over 95% of the limit at exactly 320.0 ps
+(``_31925_/B2``, ``_32147_/B2`` and ``input424/A``), on nets that the stage's own ``repair_design`` had
+just rebuffered on estimated wires; those drivers are not buffers or inverters, and the same three nets
+passed sign-off on top-vt-5. The 52 router markers are the same clock nets against the rails as on
+top-eco-4.
+
+==================  ============  ============
+Stage               Time          Peak memory
+==================  ============  ============
+Tile, RTL to views  32.5 min      11.5 GB
+Top placement       6.3 min       3.2 GB
+Top scan            0.8 min       1.5 GB
+Top tree            4.4 min       2.0 GB
+Top global route    20.8 min      3.3 GB
+Top route           50.4 min      20.2 GB
+Top ECO             79.4 min      26.3 GB
+Top Vt swap         2.4 min       5.9 GB
+==================  ============  ============
+
+The tile's sign-off ran at 03:40 (``--record``, ``-j 8``, 10.5 minutes): SIGNOFF PASS with 27 checks, lock
+included, and the same figures as ``runs/signoff.csv``. ``make release`` was then run for the tile by hand
+(``signoff run signoff/qra_tile.toml --release --out build/signoff/release-qra_tile -j 4``, 20 minutes,
+6.2 GB): SIGNOFF PASS with 28 checks.
+
+Sign-off and the project's checks
+---------------------------------
+
+The top's sign-off (``signoff run signoff/qra_top.toml --record -j 8``, from 06:26 to 07:26, at 9f65315) gave
+SIGNOFF PASS with 29 checks::
+
+    PASS  electrical   slew/func/SS 0 pins over; worst place10766/Y 0.2985 ns (at most 0.32)
+    SIGNOFF PASS qra_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... cell_area_um2=3769.3 wire_length_um=7.1916e+05 power_mw=191.89 period_ns=0.9375
+             setup_slack_ns=0.020628 hold_slack_ns=0.007155 ...
+
+``place10748/A``, the second pin of top-signoff-7, now reads 290.3 ps at TT and 288.8 ps at FF, and is not
+the worst at SS. Only ``cell_area_um2`` (3,768.55 to 3,769.32 um2) and ``wire_length_um`` (719,167 to
+719,164 um) changed in ``runs/signoff.csv``. Setup (+20.6 ps at SS), hold (+7.2 ps at FF), power
+(191.9 mW), IR drop (1.31% on VSS, 1.21% on VDD), DRC, LVS and the mutant scores (28 of 30, 18 of 20) are
+those of top-signoff-7.
+
+``make -k signoff`` started the own checks beside the top's sign-off, since they depended on the top's GDS
+only. The scan, scan-path, four-state, crossing and cell-share checks passed there, but the flat-timing and
+clock-tree sessions stopped at once::
+
+    FAIL: missing /var/cache/qra/rel2/repo/build/signoff/qra_top/layout/final.v
+
+They read the netlists and parasitics that sign-off writes. Once the top's SPEF was written (06:32), the
+same checkout ran ``make -k -j 2 flat-timing clock-tree`` (06:39 to 06:59), and all seven sessions passed
+with the figures of top-signoff-7's database: whole-design setup +15.7 ps at SS and hold +6.9 ps at FF,
+hops +194.8 / +71.4 ps, tile internals +66.9 / +6.9 ps, insertion delay 552.3 ps and skew 57.5, 54.1 and
+55.3 ps at SS, TT and FF. ``make signoff`` now runs the own checks after both sign-off runs.
+
+On the same checkout, ``make check-tile check-top`` passed (tile 77.88 x 97.47 um at 55.3% utilisation,
+widest channel 9.96 um), ``make handoff`` wrote the 21 views in 5 minutes, and ``make -j 2 view-check``
+passed at SS and FF with the figures of the probe above (worst hop hold through the views 2.9 ps below
+flat at SS, 2.8 ps at FF). The ``make -k signoff`` command itself ended with an error status because of the
+two stopped sessions.
+
+Not run or left open: the 52 router markers of the ECO stage, which the stage does not stop on; the top's
+run with the release bars (below).

@@ -15,7 +15,7 @@ qra_tile,timed_endpoints,22470
 qra_tile,wire_length_um,153229
 qra_top,bench_row_cycles,10.29
 qra_top,bench_tiles,16
-qra_top,cell_area_um2,3768.55
+qra_top,cell_area_um2,3769.32
 qra_top,core_area_um2,205785
 qra_top,die_area_um2,208011
 qra_top,excepted_endpoints,758
@@ -29,4 +29,4 @@ qra_top,row_cycles_per_tile,0.643125
 qra_top,setup_slack_ns,0.020628
 qra_top,synth_cells,22448
 qra_top,timed_endpoints,41078
-qra_top,wire_length_um,719167
+qra_top,wire_length_um,719164

@@ -51,3 +51,11 @@ area in um2. Records are in the .rst files named in the last column.
 | top-signoff-7 | qra_top | 61d9065 (database of top-vt-5) | full `signoff --record`: FAIL, 28 passed, electrical failed (slew, 2 pins) | +20.6 `signoff` | 0 | +7.2 `signoff` | | 0 | 28,633 | 3,769 | clean_build.rst |
 | slew-sizing probe | qra_top | b80dc68 (ECO stage's sizing pass on top-vt-5's database and SPEF) | probe, not written back | | | | | | | | release.rst |
 | view-check-early | qra_top | 23e2cf0 (early tile views on top-signoff-7's views) | view check by hand (the scripts of `make view-check`): PASS at SS and FF | | | | | | | | release.rst |
+| tile-signoff-8 | qra_tile | 23e2cf0, clean checkout, built by `make -k signoff` | `signoff --record`: PASS, 27 checks | +17.6 `signoff` | 0 | +6.1 `signoff` | 0 | 0 | 28,647 | 4,307 | release.rst |
+| tile-signoff-9 | qra_tile | 23e2cf0 (database of tile-signoff-8) | `signoff --release`: PASS, 28 checks | +17.6 `signoff` | 0 | +6.1 `signoff` | 0 | 0 | 28,647 | 4,307 | release.rst |
+| top-place-6 | qra_top | 23e2cf0, clean checkout | placement (same reports as top-place-5) | -10.3 | -528 | | | | | | release.rst |
+| top-cts-9 | qra_top | 23e2cf0, clean checkout | clock tree (same reports as top-cts-8) | +20.7 | 0 | +14.8 | | | 27,699 | 3,681 | release.rst |
+| top-route-5 | qra_top | 23e2cf0, clean checkout | detailed route, extracted (same reports as top-route-4) | -5.5 | -121 | +2.2 | 0 | 0 router markers | 28,627 | 3,767 | release.rst |
+| top-eco-5 | qra_top | 23e2cf0, clean checkout | ECO with driver sizing on extracted wires | +20.6 | 0 | +5.5 | | 52 router markers | 28,633 | 3,769 | release.rst |
+| top-vt-6 | qra_top | 23e2cf0, clean checkout | Vt swap (no cell), reports, GDS | +20.6 (`make top-report`) | 0 | +7.2 (`make top-report`) | | 52 router markers | 28,633 | 3,769 | release.rst |
+| top-signoff-8 | qra_top | 9f65315 (database of top-vt-6) | full `signoff --record`: PASS, 29 checks | +20.6 `signoff` | 0 | +7.2 `signoff` | | 0 | 28,633 | 3,769 | release.rst |
