@@ -151,5 +151,35 @@ passed at SS and FF with the figures of the probe above (worst hop hold through 
 flat at SS, 2.8 ps at FF). The ``make -k signoff`` command itself ended with an error status because of the
 two stopped sessions.
 
-Not run or left open: the 52 router markers of the ECO stage, which the stage does not stop on; the top's
-run with the release bars (below).
+The top's run with the release bars (``signoff run signoff/qra_top.toml --release --out
+build/signoff/release-qra_top -j 8``, 07:19 to 08:17, at 9f65315) gave SIGNOFF PASS with 30 checks, the
+record check among them. It was started while the record run was in its last seven minutes, and the machine
+then touched 47 GB for a moment. Nothing was killed, but the two top runs should not overlap again.
+
+Left open: the 52 router markers of the ECO stage, which the stage does not stop on. Release 1.0 was not cut
+from this build, because of the two deviations above.
+
+Worst paths
+-----------
+
+Top, setup, func, SS (top-signoff-8, +20.6 ps), the egress half select into a capture register of the last
+beat, with the capture register's clock at 1.4058 ns through the column 4 group::
+
+    0.5516 ^ u_egress.half_q$_DFFE_PP_/CLK (SDFHx2_ASAP7_75t_SL)
+    0.6217 v u_egress.half_q$_DFFE_PP_/QN
+    0.9738 v clone14701/Y (BUFx8_ASAP7_75t_R)        fanout 16
+    1.2697 v place9094/Y (BUFx3_ASAP7_75t_SL)
+    1.3687 v u_egress.capture_q[7][27]$_SDFFCE_PN0P_/D
+             0.0206   slack (MET)
+
+Top, hold, func, FF (+7.2 ps), ``scan_in[2]`` into the scan input of a row-table register, whose input
+delay counts from the mean register arrival::
+
+    0.3719 v scan_in_buffer_2/Y (BUFx4_ASAP7_75t_R)
+    0.4116 v u_sequencer.u_rows.pred_q[32][2]$_DFFE_PP_/SI
+    0.3953 ^ u_sequencer.u_rows.pred_q[32][2]$_DFFE_PP_/CLK
+             0.0072   slack (MET)
+
+Tile (tile-signoff-8): setup +17.6 ps at SS from ``scan_en`` to the SE pin of the write clock gate
+``u_write_gate.u_cell``, and hold +6.1 ps at FF from ``row_out_data[486]$_DFF_P_/QN`` to the scan input of
+``u_residual_buffer.entry_data[77]$_DFF_P_``.

@@ -14,10 +14,11 @@ The top level built from a clean checkout of 23e2cf0 (run top-vt-6), drawn by `f
 Both levels give SIGNOFF PASS from one build of a clean checkout of 23e2cf0 (`make -k signoff`, signed off
 at 9f65315): the tile with 27 checks (tile-signoff-8) and the top with 29 (top-signoff-8), with +20.6 ps of
 setup at SS and +7.2 ps of hold at FF at the top. Every project check passes on that build, two of them on a
-second call after the sign-off runs (see Status). The tile also
-passes the release bars (tile-signoff-9, 28 checks). The top's run with the release bars (`make release`) had not
-finished when these figures were written, so the block is not yet released and release 1.0 has not been
-cut.
+second call after the sign-off runs (see Status). Both levels also pass the release bars (tile-signoff-9,
+28 checks; top-signoff-9, 30 checks). Release 1.0 has not been cut, because the release asks for one
+uninterrupted `make -k signoff` and `make release` from one commit, and this build deviated twice (the
+checkout moved to 9f65315 before sign-off, and two cross-level checks ran in a second call, see Status). A
+clean run of the present commit, whose Makefile runs the checks in order, is to be the release.
 
 ## Targets and results
 
@@ -29,7 +30,7 @@ unless its row names another run.
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
 | Top sign-off | SIGNOFF PASS | PASS, 29 checks | top-signoff-8 | 9f65315 (build of 23e2cf0) |
-| Top sign-off, release bars | SIGNOFF PASS | not finished at the time of writing | top-signoff-9 | 9f65315 |
+| Top sign-off, release bars | SIGNOFF PASS | PASS, 30 checks | top-signoff-9 | 9f65315 (build of 23e2cf0) |
 | Top setup slack, SS, 5% OCV | not negative | +20.6 ps | top-signoff-8 | 9f65315 |
 | Top hold slack, FF | not negative | +7.2 ps | top-signoff-8 | 9f65315 |
 | Top slew, SS | at most 320 ps | 298.5 ps (`place10766/Y`) | top-signoff-8 | 9f65315 |
@@ -90,6 +91,8 @@ The RTL is frozen at commit bc0cd3c. Closed:
   utilisation and channel widths
 - the hand-off views (`make handoff`), with early tile views for hold, and the view check against flat
   timing
+- the release bars at both levels on that build (tile-signoff-9, top-signoff-9)
+
 Open or weak:
 
 - **Order of the checks in `make signoff`.** In the build of 23e2cf0 the cross-level checks (`flat-timing`,

@@ -59,3 +59,4 @@ area in um2. Records are in the .rst files named in the last column.
 | top-eco-5 | qra_top | 23e2cf0, clean checkout | ECO with driver sizing on extracted wires | +20.6 | 0 | +5.5 | | 52 router markers | 28,633 | 3,769 | release.rst |
 | top-vt-6 | qra_top | 23e2cf0, clean checkout | Vt swap (no cell), reports, GDS | +20.6 (`make top-report`) | 0 | +7.2 (`make top-report`) | | 52 router markers | 28,633 | 3,769 | release.rst |
 | top-signoff-8 | qra_top | 9f65315 (database of top-vt-6) | full `signoff --record`: PASS, 29 checks | +20.6 `signoff` | 0 | +7.2 `signoff` | | 0 | 28,633 | 3,769 | release.rst |
+| top-signoff-9 | qra_top | 9f65315 (database of top-vt-6) | `signoff --release`: PASS, 30 checks | +20.6 `signoff` | 0 | +7.2 `signoff` | | 0 | 28,633 | 3,769 | release.rst |
