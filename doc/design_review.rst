@@ -192,9 +192,9 @@ The status column says which findings have reached that point, and reads
      - minor
      - The egress passage and the throughput figures now describe one wave
        per R row and the costs that follow.
-     - The specification, Egress reads and Throughput
-     - open: fixed in the specification, but no bench run counts EGRESS
-       launches
+     - Bench run workload, which counts the EGRESS reads of every block at
+       the egress port against ``TILES``
+     - closed: passes in bench run workload
    * - 17
      - With the ingress taking a row every four cycles, the model gives 8.59
        to 8.72 cycles per row at 12 tiles and the RTL 8.31 to 8.92 over four
@@ -221,9 +221,9 @@ The status column says which findings have reached that point, and reads
      - minor
      - The interface now says that a row waiting at the ingress does not set
        busy.
-     - Bench run registers
-     - open: fixed in the interface, but no bench run reads STATUS while
-       only a row is waiting at the ingress
+     - Bench run registers, which reads STATUS with beat 0 of a row taken
+       and beat 1 held back, first by the source and then by a pause
+     - closed: passes in bench run registers
 
 The design review of the plan also checked and found sound the pass counts and
 the order argument for bit exactness, the bank addressing of 16 slots by 8

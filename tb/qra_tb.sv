@@ -22,6 +22,12 @@ module qra_tb;
   // TVALID are checked low from this many cycles after rst_n falls.
   localparam int RESET_LATENCY = 6;
 
+  // Beat 0 of an R row needs banks 0 to 7, and bank 7 answers an EGRESS wave 9 cycles after
+  // its launch. The egress requests a row's wave only once the row before has left, so with
+  // TREADY high a row read by its own wave follows the previous beat by this many cycles or more.
+  localparam int EGRESS_READ_GAP = 10;
+  localparam int BLOCK_READS = TILES;
+
   // Register map
   localparam logic [31:0] OFFSET_ID = 32'h00;
   localparam logic [31:0] OFFSET_SCRATCH = 32'h04;
@@ -1141,6 +1147,12 @@ module qra_tb;
     int rows;
     int cycles;
     int starts [MAX_BEATS];
+    int reads;
+    int fewest_reads = BLOCK_BEATS;
+    int most_reads = 0;
+    int index;
+    int gap;
+    int shortest_gap = -1;
     logic [31:0] data;
 
     load_case("workload", 1'b0);
@@ -1168,6 +1180,38 @@ module qra_tb;
     end
     wait_traffic(30000, "workload");
     check_totals(case_row_beats / 2, block_count(case_block_beats), 0);
+
+    // EGRESS reads per block, one per R row
+    // Rows that shared a bank word's read would leave back to back, so only rows whose beat 0
+    // comes after a read gap are counted. This holds only while TREADY stays high.
+    if (egress_ready_mode != READY_ALWAYS) begin
+      fatal("the EGRESS read count needs TREADY held high");
+    end
+    for (int block = 0; block < block_count(case_block_beats); block++) begin
+      reads = 0;
+      for (int row = 0; row < TILES; row++) begin
+        index = block * BLOCK_BEATS + 2 * row;
+        gap = index == 0 ? EGRESS_READ_GAP : egress_cycle[index] - egress_cycle[index - 1];
+        if (gap >= EGRESS_READ_GAP) begin
+          reads++;
+        end
+        if (index > 0 && (shortest_gap < 0 || gap < shortest_gap)) begin
+          shortest_gap = gap;
+        end
+      end
+      if (reads < fewest_reads) begin
+        fewest_reads = reads;
+      end
+      if (reads > most_reads) begin
+        most_reads = reads;
+      end
+      if (reads != BLOCK_READS) begin
+        report_error($sformatf("block %0d took %0d EGRESS reads at the egress port, expected %0d, one per R row",
+                               block, reads, BLOCK_READS));
+      end
+    end
+    $display("EGRESS reads: %0d blocks, %0d to %0d reads per block, shortest gap before an R row %0d cycles",
+             block_count(case_block_beats), fewest_reads, most_reads, shortest_gap);
 
     // The window skips the first and last quarter of the frontals to leave out
     // pipeline fill and drain.
@@ -1589,6 +1633,40 @@ module qra_tb;
     check_totals(tail_row_beats / 2, block_count(tail_block_beats), 0);
   endtask
 
+  // STATUS with beat 0 of a row taken and beat 1 not. The row has not been admitted, so every
+  // field reads zero. The port checks on both sides of the reads show that the ingress held this
+  // state while the core answered them.
+  task automatic check_waiting_row(input int accepted, input bit offered, input string state);
+    logic [31:0] status;
+    logic [31:0] rows;
+    logic [31:0] dropped;
+
+    if (ingress_accepted != accepted + 1 || s_axis_row_tvalid !== offered || (offered && held_index != 1)
+        || egress_index != 0 || m_axis_r_tvalid !== 1'b0) begin
+      report_error($sformatf("%s: %0d ingress beats taken, TVALID %b on beat %0d, %0d egress beats, so the ingress does not hold beat 0 alone",
+                             state, ingress_accepted - accepted, s_axis_row_tvalid, held_index, egress_index));
+      return;
+    end
+
+    read_core(OFFSET_STATUS, status);
+    read_core(OFFSET_ROWS_IN, rows);
+    read_core(OFFSET_DROPPED, dropped);
+    $display("STATUS with a row waiting at the ingress, %s: %08h", state, status);
+
+    if (ingress_accepted != accepted + 1 || s_axis_row_tvalid !== offered || egress_index != 0) begin
+      report_error($sformatf("%s: the ingress took %0d beats or the egress sent %0d while the registers were read",
+                             state, ingress_accepted - accepted - 1, egress_index));
+    end
+    if ((status & STATUS_MASK) !== 0) begin
+      report_error($sformatf("%s: STATUS reads %08h with only a row waiting at the ingress, expected not busy and zero counts",
+                             state, status));
+    end
+    if (rows !== 0 || dropped !== 0) begin
+      report_error($sformatf("%s: ROWS_IN reads %0d and DROPPED %0d with the row not admitted, expected 0 and 0",
+                             state, rows, dropped));
+    end
+  endtask
+
   // Registers
   task automatic run_registers();
     logic [31:0] data;
@@ -1706,18 +1784,29 @@ module qra_tb;
       report_error("a sequence of back-to-back accesses gave a wrong response or value");
     end
 
-    // Pause admission stops the ingress
+    // Pause admission stops the ingress. Only beat 0 of the first row is offered for now.
     stream_clear();
     stream_append(1'b0, 0, case_row_beats);
     expect_blocks(1'b0);
     check_write(OFFSET_CONTROL, PAUSE_ADMISSION, "CONTROL");
     core_cycles(10);
     accepted = ingress_accepted;
+    stream_total = 1;
     ingress_enable = 1'b1;
     core_cycles(300);
     if (ingress_accepted != accepted) begin
       report_error($sformatf("the ingress took %0d beats while admission was paused", ingress_accepted - accepted));
     end
+
+    // Row waiting at the ingress, its beat 1 held back first by the source and then by a pause
+    check_write(OFFSET_CONTROL, 32'h0, "CONTROL");
+    core_cycles(10);
+    check_waiting_row(accepted, 1'b0, "beat 1 not offered");
+    check_write(OFFSET_CONTROL, PAUSE_ADMISSION, "CONTROL");
+    core_cycles(10);
+    stream_total = case_row_beats;
+    core_cycles(10);
+    check_waiting_row(accepted, 1'b1, "beat 1 held by the pause");
 
     // Pause egress holds the finished blocks
     check_write(OFFSET_CONTROL, PAUSE_EGRESS, "CONTROL");

@@ -92,6 +92,10 @@ The RTL is frozen at commit bc0cd3c. Closed:
 - the hand-off views (`make handoff`), with early tile views for hold, and the view check against flat
   timing
 - the release bars at both levels on that build (tile-signoff-9, top-signoff-9)
+- review findings 16 and 19 in the testbench: bench run workload counts the EGRESS reads of every block
+  at the egress port (16 in each of 8 blocks), and bench run registers reads STATUS while beat 0 of a row
+  waits at the ingress (bench-1, a sign-off run of bench, coverage and mutants on the testbench that
+  follows the release commit; same coverage and the same four mutant survivors)
 
 Open or weak:
 
@@ -107,8 +111,6 @@ Open or weak:
 - Top mutant survivors 2, 28, 94 and 104 have no test that catches them. The bench may not reach inside the
   design, and by reading the RTL none of them shows at the top's ports for any legal input. This is
   reasoning, not a proof.
-- Review findings 16 and 19 are fixed in the documents, but no bench run counts EGRESS launches or reads
-  STATUS while only a row waits at the ingress.
 - The flow's own timing of the top reads slews up to 1.6 ns at tile input pins (scan enables, scan inputs
   and the north tiles' tied-off feedthrough inputs), where sign-off's flat run finds no judged pin over 298.5 ps.
   The pins have no limit in the tile's view, so the flow repairs nothing there. Not investigated.
