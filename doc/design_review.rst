@@ -40,7 +40,7 @@ The status column says which findings have reached that point, and reads
        and the chain carries 26 bits.
      - The tile's assertion against double claims, held in all bench runs.
        Bench run workload has rising-pass launches.
-     - closed: passes in every bench run of top-signoff-8 (15 of 15, 9f65315)
+     - closed: passes in every bench run of top-signoff-10 (15 of 15, a2ba291)
    * - 2
      - Rows of a staircase ran one after another. A child's row leading at
        column ``t`` waited about 67 cycles for row ``t-1``'s pass ``t`` and
@@ -56,7 +56,7 @@ The status column says which findings have reached that point, and reads
      - The schedule model run on the bench workload, then bench run workload
        (``row_cycles`` against the target).
      - closed: 10.05 cycles per row in the model, 10.29 in bench run
-       workload (top-signoff-8, 9f65315)
+       workload (top-signoff-10, a2ba291)
    * - 3
      - Backpressure that stopped all issue could lose a residual or deadlock.
        A row whose next pass was booked came out of the rotator after egress
@@ -68,7 +68,7 @@ The status column says which findings have reached that point, and reads
        the admission of new rows and frontals and the egress reads.
      - Bench run stalls, with the tile's assertion that no occupied residual
        entry is written.
-     - closed: passes in bench run stalls (top-signoff-8, 9f65315)
+     - closed: passes in bench run stalls (top-signoff-10, a2ba291)
    * - 4
      - The row table and the residual buffer were too small. At 12 cycles per
        row a model had 37 active rows on average and 19 to 22 waiting at
@@ -79,7 +79,7 @@ The status column says which findings have reached that point, and reads
        gap, so a row that follows another does not wait.
      - The schedule model's occupancy figures, and bench run workload.
      - closed: peak 39 rows and 16 parked in the model, bench run workload
-       (top-signoff-8, 9f65315)
+       (top-signoff-10, a2ba291)
    * - 5
      - The top's chains could not hold its flops. With one chain kept to the
        fabric domain (at most 350 flops), 3,750 core flops were left for five
@@ -91,7 +91,7 @@ The status column says which findings have reached that point, and reads
      - The scan shift simulation through each chain, and the scan stage,
        which stops when the flops do not fit six chains of 700.
      - closed: ``make scan-shift-top`` passes all six chains, at most 647
-       flops (top-vt-6, 23e2cf0). CI checks only the tile's chains.
+       flops (top-vt-7, a2ba291). CI checks only the tile's chains.
    * - 6
      - A core reset alone in mid-frontal broke the stream framing. Rows 0 to
        9 were taken, the reset pulsed, and row 10 was taken as a first row
@@ -104,7 +104,7 @@ The status column says which findings have reached that point, and reads
        what is lost.
      - Bench run core_reset, with an access in the first cycle after the
        reset ends.
-     - closed: passes in bench run core_reset (top-signoff-8, 9f65315)
+     - closed: passes in bench run core_reset (top-signoff-10, a2ba291)
    * - 7
      - The egress sent bank halves that no pass had written as the
        lower triangle. ``R[8][5]`` and ``R[9][5]`` lie in a word of bank 5
@@ -114,14 +114,14 @@ The status column says which findings have reached that point, and reads
        that no row reached.
      - Bench run short_frontal, which compares whole blocks with fewer rows
        than columns.
-     - closed: passes in bench run short_frontal (top-signoff-8, 9f65315)
+     - closed: passes in bench run short_frontal (top-signoff-10, a2ba291)
    * - 8
      - Passes ``2m`` and ``2m+1`` share a bank word, and the issue rules let
        one wave read it in the cycle another wrote the other half.
      - minor
      - The word rule of the sequencer forbids it, and the bank model flags it.
      - The bank model's check, in all bench runs.
-     - closed: passes in every bench run of top-signoff-8 (15 of 15, 9f65315)
+     - closed: passes in every bench run of top-signoff-10 (15 of 15, a2ba291)
    * - 9
      - A short fabric reset could leave a stale acknowledge in a register
        handshake, so a write in the first cycle after the reset ended OKAY
@@ -131,7 +131,7 @@ The status column says which findings have reached that point, and reads
        HREADYOUT low on a core-side access until the handshake is idle.
      - Bench run fabric_reset, with a fabric reset during a write and a write
        in the first cycle after it.
-     - closed: passes in bench run fabric_reset (top-signoff-8, 9f65315)
+     - closed: passes in bench run fabric_reset (top-signoff-10, a2ba291)
    * - 10
      - The top outline was 2.9:1, not about 2.7:1.
      - minor
@@ -154,7 +154,7 @@ The status column says which findings have reached that point, and reads
      - minor
      - Pins are at 0.144 um on M4 and 0.192 um on M6.
      - The pin placement and the straight-crossing script.
-     - closed: ``make crossings-straight`` passes on top-vt-6 (23e2cf0),
+     - closed: ``make crossings-straight`` passes on top-vt-7 (a2ba291),
        with 7,784 of 7,784 hops and 904 of 904 bank crossings straight.
    * - 13
      - A core reset between the two beats of a row left the ingress pairing
@@ -165,7 +165,7 @@ The status column says which findings have reached that point, and reads
        reset the ingress discards beats until a beat with that bit and pairs
        from it.
      - Bench run core_reset
-     - closed: passes in bench run core_reset (top-signoff-8, 9f65315)
+     - closed: passes in bench run core_reset (top-signoff-10, a2ba291)
    * - 14
      - An AHB access in the first ``hclk`` cycle after ``hresetn`` rose was
        lost, because the slave's reset passed a synchroniser and still held
@@ -174,7 +174,7 @@ The status column says which findings have reached that point, and reads
      - ``hresetn`` must be released synchronously to ``hclk`` and resets the
        slave directly. The core sees it through a synchroniser.
      - Bench run fabric_reset
-     - closed: passes in bench run fabric_reset (top-signoff-8, 9f65315)
+     - closed: passes in bench run fabric_reset (top-signoff-10, a2ba291)
    * - 15
      - A core reset of two ``clk`` cycles, shorter than one ``hclk`` period,
        cleared only the core half of a handshake, so a waiting write could be
@@ -184,7 +184,7 @@ The status column says which findings have reached that point, and reads
        cleared until the other domain has acknowledged it, and a waiting
        access ends with ERROR.
      - Bench run fabric_reset
-     - closed: passes in bench run fabric_reset (top-signoff-8, 9f65315)
+     - closed: passes in bench run fabric_reset (top-signoff-10, a2ba291)
    * - 16
      - After the egress moved to one wave per R row, the specification still
        described one wave per bank word, so a bench written from it would
@@ -194,7 +194,7 @@ The status column says which findings have reached that point, and reads
        per R row and the costs that follow.
      - Bench run workload, which counts the EGRESS reads of every block at
        the egress port against ``TILES``
-     - closed: passes in bench run workload
+     - closed: passes in bench run workload (bench-1, 55ab6d4)
    * - 17
      - With the ingress taking a row every four cycles, the model gives 8.59
        to 8.72 cycles per row at 12 tiles and the RTL 8.31 to 8.92 over four
@@ -203,7 +203,7 @@ The status column says which findings have reached that point, and reads
      - ``TILES`` is 16, where the model gives 10.5 and the bench 10.29 against
        12. A 12-tile build would start the ingress check a cycle earlier.
      - Bench run workload
-     - closed at 16 tiles (top-signoff-8, 9f65315). No committed run
+     - closed at 16 tiles (top-signoff-10, a2ba291). No committed run
        builds 12 tiles, so that margin is not tested.
    * - 18
      - A core reset between beat 0 and beat 1 of a row, with the start bit set
@@ -213,7 +213,7 @@ The status column says which findings have reached that point, and reads
      - The start bit must be 0 on beat 1, and only the other beat-1 TUSER bits
        are ignored.
      - Bench run core_reset (reset between the beats)
-     - closed: passes in bench run core_reset (top-signoff-8, 9f65315), whose
+     - closed: passes in bench run core_reset (top-signoff-10, a2ba291), whose
        cases keep bit 4 low on beat 1
    * - 19
      - STATUS busy read 0 while the ingress held beat 0 of a row and nothing
@@ -223,7 +223,7 @@ The status column says which findings have reached that point, and reads
        busy.
      - Bench run registers, which reads STATUS with beat 0 of a row taken
        and beat 1 held back, first by the source and then by a pause
-     - closed: passes in bench run registers
+     - closed: passes in bench run registers (bench-1, 55ab6d4)
 
 The design review of the plan also checked and found sound the pass counts and
 the order argument for bit exactness, the bank addressing of 16 slots by 8

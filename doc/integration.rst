@@ -11,9 +11,10 @@ leave to the DMA on two AXI4-Stream ports of the core clock, and the fabric
 reaches the registers over AHB-Lite. The ports and their behaviour are given in
 the interface specification, and the design in the specification.
 
-Both levels give SIGNOFF PASS from one build of a clean checkout of 23e2cf0,
-signed off at 9f65315 (tile-signoff-8, top-signoff-8), and the project's own
-checks pass on that build. Measured figures name the run and commit that gave
+Release 1.0 is commit a2ba291. One ``make -k signoff`` from a clean checkout
+of it gave SIGNOFF PASS at both levels (tile-signoff-10, top-signoff-10), the
+project's own checks pass on that build, and both levels pass the release
+bars (tile-signoff-11, top-signoff-11). Measured figures name the run and commit that gave
 them, and the run records keep the reports.
 
 Hand-off views
@@ -22,7 +23,7 @@ Hand-off views
 ``make handoff`` gathers the views from the final databases of both levels
 into ``build/handoff``, with a manifest. It starts no layout stage, so it runs
 after ``make tile-finish`` and ``make top-gds``. The present databases are
-those of the build of 23e2cf0 (top-vt-6 and its tile).
+those of release 1.0 (top-vt-7 and its tile, a2ba291).
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +86,7 @@ those of the build of 23e2cf0 (top-vt-6 and its tile).
        netlist.
 
 The views were timed against the flat netlists on every tile-to-tile hop in
-``func`` mode (``make view-check`` on top-signoff-8's views, 9f65315), with the
+``func`` mode (``make view-check`` on top-signoff-10's views, a2ba291), with the
 early views read for hold. No hop reads better through the views than flat.
 
 .. list-table:: Worst hop slack through the views less flat slack, in ps
@@ -96,17 +97,17 @@ early views read for hold. No hop reads better through the views than flat.
      - SS
      - FF
    * - Setup
-     - -18.5
+     - -18.4
      - -12.4
    * - Hold
-     - -2.9
-     - -2.8
+     - -2.2
+     - -2.4
    * - Hold, east turn
-     - -31.8
-     - -15.6
+     - -34.7
+     - -15.4
 
 Without the early views, hold through the late views alone read up to 16.3 ps
-better than flat at SS and 8.6 ps at FF on the same hops.
+better than flat at SS and 8.6 ps at FF on the same hops (top-vt-5).
 
 Clocks and modes
 ================
@@ -211,32 +212,33 @@ falling edge are given as figures only.
      - Run, commit
    * - Insertion delay
      - SS
-     - 552.3
+     - 558.0
      - 595
-     - top-signoff-8, 9f65315
+     - top-signoff-10, a2ba291
    * - Skew
      - SS / TT / FF
-     - 57.5 / 54.1 / 55.3
+     - 61.7 / 56.9 / 57.9
      - 100
-     - top-signoff-8, 9f65315
+     - top-signoff-10, a2ba291
    * - Spread with 5% derates, earliest early to latest late
      - SS / TT / FF
-     - 129.1 / 107.4 / 102.1
+     - 133.8 / 110.6 / 105.1
      - figure only
-     - top-signoff-8, 9f65315
+     - top-signoff-10, a2ba291
    * - Falling edge, latest arrival without derates
      - SS
-     - 599.3
+     - 606.1
      - figure only
-     - top-signoff-8, 9f65315
+     - top-signoff-10, a2ba291
    * - Tile clock pins (flow)
      - SS
-     - 332.4 to 360.4
+     - 333.6 to 366.1
      -
-     - top-route-5, 23e2cf0
+     - top-route-6, a2ba291
 
-The earliest sink is the write clock of bank 11 at every corner and the latest
-a register of tile 0's residual buffer. The figures are those of ``make
+The earliest sink is the write clock of bank 11 at TT and FF and a register of
+tile 14's rotator at SS, and the latest is a register of tile 0's residual
+buffer at every corner. The figures are those of ``make
 clock-tree`` on the netlists and parasitics of the sign-off run named.
 
 Power
@@ -274,23 +276,23 @@ budget.
    * - Top drop, VDD
      - 1.21% (8.5 mV)
      - 2.0%
-     - top-signoff-8, 9f65315
+     - top-signoff-10, a2ba291
    * - Top drop, VSS
      - 1.31% (9.2 mV)
      - 2.0%
-     - top-signoff-8, 9f65315
+     - top-signoff-10, a2ba291
    * - Tile drop
      - 0.18% (1.3 mV)
      - 1.0%
-     - tile-signoff-8, 23e2cf0
+     - tile-signoff-10, a2ba291
    * - Top power, bench workload, TT
      - 191.9 mW
      -
-     - top-signoff-8, 9f65315
+     - top-signoff-10, a2ba291
    * - Tile power, bench workload, TT
      - 2.33 mW
      -
-     - tile-signoff-8, 23e2cf0
+     - tile-signoff-10, a2ba291
 
 The worst drop in the top is in the bank strip (VSS at bank 14, VDD at the
 clock head of bank pair 6). The top's power figure counts each tile at the
@@ -311,12 +313,12 @@ Scan
    * - ``qra_top``
      - 6
      - ``scan_in[5:0]``, ``scan_out[5:0]``
-     - 647, 647, 647, 647, 647, 645 (top-vt-6, 23e2cf0)
+     - 647, 647, 647, 647, 647, 645 (top-vt-7, a2ba291)
    * - ``qra_tile``
      - 8 a tile
      - ``scan_tile_in``, ``scan_tile_out``, tile ``j`` on bits ``8j+7`` to
        ``8j``
-     - 521 or 522 (tile of 23e2cf0)
+     - 521 or 522 (tile of a2ba291)
 
 All chains come out to ports on the west edge, which the chip's test
 controller connects to its scan routing. Shift runs at 100 MHz with
@@ -351,11 +353,11 @@ Physical
      - M5
      - centred on the tile array, 0.192 um apart
 
-The west edge holds 387 signal pins and the south edge 550 (top-place-6,
-23e2cf0). The block routes signals on M1 to M7 and carries power on M8 and M9,
+The west edge holds 387 signal pins and the south edge 550 (top-place-7,
+a2ba291). The block routes signals on M1 to M7 and carries power on M8 and M9,
 so chip-level routing must go around it.
 
-The channels between the tiles are 9.96 um wide (top-place-6) and carry only
+The channels between the tiles are 9.96 um wide (top-place-7) and carry only
 the tile-to-tile hops, which cross them straight between aligned pins. The
 middle channel between the two rows also carries the north tiles' bank buses
 on M5. The east turn from tile 7 to tile 8 is the only hop routed in
@@ -373,13 +375,14 @@ Known limits
      - Run, commit
    * - Tile tree insertion delay at SS
      - 188 ps against its 180 ps share
-     - tile-signoff-8, 23e2cf0
+     - tile-signoff-10, a2ba291
    * - DRC windows judged by sign-off
      - 426 of 2,128
-     - top-signoff-8, 9f65315
+     - top-signoff-10, a2ba291
    * - Router markers left by the top's ECO stage
-     - 52, clock nets against the rails; sign-off's drc and routing pass
-     - top-eco-5, 23e2cf0
+     - none in the release build, 52 on clock nets in the build of 23e2cf0; the
+       stage does not stop on them, and sign-off's drc and routing pass
+     - top-eco-6, a2ba291
    * - Bank timing and power
      - typical-only model with a 10% derate, estimates
      - every run

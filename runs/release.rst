@@ -183,3 +183,104 @@ delay counts from the mean register arrival::
 Tile (tile-signoff-8): setup +17.6 ps at SS from ``scan_en`` to the SE pin of the write clock gate
 ``u_write_gate.u_cell``, and hold +6.1 ps at FF from ``row_out_data[486]$_DFF_P_/QN`` to the scan input of
 ``u_residual_buffer.entry_data[77]$_DFF_P_``.
+
+Release 1.0: the build of a2ba291
+=================================
+
+Release 1.0 is commit a2ba291. A fresh clone of it, with ``build/`` linked to an empty folder, ran
+``make -k -j 2 signoff THREADS=8`` from 08:32 to 12:24 UTC without a break and exited with status 0. The
+checkout did not move. The tile's release run started as soon as its record run had given its verdict, and
+the top's after ``make signoff`` had ended, with the Makefile's own commands::
+
+    signoff run signoff/qra_tile.toml --release --out build/signoff/release-qra_tile -j 4    09:12 to 09:33
+    signoff run signoff/qra_top.toml --release --out build/signoff/release-qra_top -j 8      12:24 to 13:19
+
+Beside the top's release run the same checkout ran ``make handoff`` (5 minutes, 21 views),
+``make -k -j 2 view-check``, ``make check-tile check-top`` and the top's picture, all with status 0. The
+machine's memory peaked at 31.7 GB, during the ECO.
+
+=============================  ==============================  ========  ==========================
+Run                            Command                         Verdict   Checks
+=============================  ==============================  ========  ==========================
+tile-signoff-10                ``make signoff``, ``--record``  PASS      27
+tile-signoff-11                ``--release``                   PASS      28, record check included
+top-signoff-10                 ``make signoff``, ``--record``  PASS      29
+top-signoff-11                 ``--release``                   PASS      30, record check included
+=============================  ==============================  ========  ==========================
+
+The tile came out bit for bit equal to the builds of ff05225 and 23e2cf0 (``final.def``, ``final.v``, the LEF
+and the three Liberty views). The top did not. Its placement differs from the build of 23e2cf0 in one
+cell: ``optimize_mirroring`` left ``row_occupancy[5]$_SDFF_PN0_`` in R0 there and in MY here, from the same
+inputs and the same placement otherwise. The scan stage's order by location then changes in chain 1
+(1,985.6 um of wire there, 1,977.9 um here), and every later stage differs. Two reruns of the scan stage on
+this build's placement gave this build's chains, so the scan script itself repeats.
+
+==========================================  =======================  =======================
+Top, flow                                   23e2cf0 (top-*-5, -6)    a2ba291 (top-*-6, -7)
+==========================================  =======================  =======================
+Route, setup / hold (SS / FF)               -5.5 / +2.2 ps           -23.7 / -6.3 ps
+ECO, setup / hold (SS / FF)                 +20.6 / +5.5 ps          +12.9 / +5.5 ps
+Router markers after the ECO                52                       0
+Vt swap                                     none needed              4 cells to SLVT
+``make top-report``, func, SS setup         +20.6 ps                 +17.0 ps
+``make top-report``, func, FF hold          +7.2 ps                  +6.5 ps
+==========================================  =======================  =======================
+
+==================  ============  ============
+Stage               Time          Peak memory
+==================  ============  ============
+Tile, RTL to views  32 min        11.7 GB
+Top placement       7.6 min       3.2 GB
+Top scan            0.8 min       1.5 GB
+Top tree            4.0 min       2.0 GB
+Top global route    21.2 min      3.3 GB
+Top route           47.7 min      20.0 GB
+Top ECO             37.0 min      24.7 GB
+Top Vt swap         3.0 min       6.6 GB
+Top sign-off        62 min        about 25 GB
+==================  ============  ============
+
+Against ``runs/signoff.csv`` as committed before the build (from top-signoff-8), the top's record run moved
+setup from +20.6 to +17.0 ps, hold from +7.2 to +6.5 ps, cell area from 3,769.3 to 3,773.2 um2, wire length
+from 719,164 to 720,802 um and power from 191.887 to 191.894 mW. The tile's figures did not change. The
+release runs compare with the file that the record runs had just written, which is the one committed with
+this record. Because the record runs rewrite that file in the checkout, ``make handoff`` named the commit
+``a2ba291-dirty`` in its manifest.
+
+The project's checks, run by ``make signoff`` after both sign-off runs, all passed:
+
+======================================================  ==================
+Check                                                   Result
+======================================================  ==================
+Flat timing, whole design, setup SS / hold FF           +11.5 / +5.3 ps
+Flat timing, hops, setup SS / hold FF                   +192.6 / +70.1 ps
+Flat timing, tile internals, setup SS / hold FF         +66.9 / +7.0 ps
+Clock insertion delay, SS                               558.0 ps (595)
+Clock skew, SS / TT / FF                                61.7 / 56.9 / 57.9 ps (100)
+Straight crossings                                      7,784, 904 and 556 of 556
+Hold-buffer area, top / tile                            5.10% / 4.98%
+SLVT share, top / tile                                  14.25% / 16.04%
+Scan shift, top / tile                                  6 of 6, 8 of 8 chains
+Four-state run                                          984 samples
+View check, worst hop hold through the views, SS / FF   2.2 / 2.4 ps below flat
+======================================================  ==================
+
+The worst slew at sign-off is 304.0 ps at ``_27188_/A`` (limit 320 ps), IR drop 1.31% on VSS and 1.21% on
+VDD, and the mutant scores 28 of 30 and 18 of 20, with the same four survivors as before.
+
+Worst paths of release 1.0
+--------------------------
+
+Top, setup, func, SS (top-signoff-10, +17.0 ps), a row-table lookup into the sequencer's return-order
+register::
+
+    0.5455 ^ u_sequencer.lookup_row[0]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_SL)
+    0.6732 ^ place9807/Y (BUFx10_ASAP7_75t_L)         fanout 37
+    1.0194 v _24312_/Y (OA21x2_ASAP7_75t_SL)          fanout 13
+    1.3945 v u_sequencer.return_order_q$_DFF_P_/D
+    1.4145 ^ u_sequencer.return_order_q$_DFF_P_/CLK
+             0.0170   slack (MET)
+
+Top, hold, func, FF (+6.5 ps), ``scan_in[2]`` into the scan input of the same row-table register as in the
+build of 23e2cf0. Tile (tile-signoff-10): setup +17.6 ps at SS and hold +6.1 ps at FF on the paths named
+above for tile-signoff-8.

@@ -15,18 +15,18 @@ qra_tile,timed_endpoints,22470
 qra_tile,wire_length_um,153229
 qra_top,bench_row_cycles,10.29
 qra_top,bench_tiles,16
-qra_top,cell_area_um2,3769.32
+qra_top,cell_area_um2,3773.22
 qra_top,core_area_um2,205785
 qra_top,die_area_um2,208011
 qra_top,excepted_endpoints,758
 qra_top,exceptions,16
-qra_top,hold_slack_ns,0.007155
+qra_top,hold_slack_ns,0.006522
 qra_top,max_delays_ns,2.9375
 qra_top,multicycles,3
 qra_top,period_ns,0.9375
-qra_top,power_mw,191.887
+qra_top,power_mw,191.894
 qra_top,row_cycles_per_tile,0.643125
-qra_top,setup_slack_ns,0.020628
+qra_top,setup_slack_ns,0.017017
 qra_top,synth_cells,22448
 qra_top,timed_endpoints,41078
-qra_top,wire_length_um,719164
+qra_top,wire_length_um,720802

@@ -60,3 +60,14 @@ area in um2. Records are in the .rst files named in the last column.
 | top-vt-6 | qra_top | 23e2cf0, clean checkout | Vt swap (no cell), reports, GDS | +20.6 (`make top-report`) | 0 | +7.2 (`make top-report`) | | 52 router markers | 28,633 | 3,769 | release.rst |
 | top-signoff-8 | qra_top | 9f65315 (database of top-vt-6) | full `signoff --record`: PASS, 29 checks | +20.6 `signoff` | 0 | +7.2 `signoff` | | 0 | 28,633 | 3,769 | release.rst |
 | top-signoff-9 | qra_top | 9f65315 (database of top-vt-6) | `signoff --release`: PASS, 30 checks | +20.6 `signoff` | 0 | +7.2 `signoff` | | 0 | 28,633 | 3,769 | release.rst |
+| tile-signoff-10 | qra_tile | a2ba291, clean checkout, built by `make -k signoff` (release 1.0) | `signoff --record`: PASS, 27 checks | +17.6 `signoff` | 0 | +6.1 `signoff` | 0 | 0 | 28,647 | 4,307 | release.rst |
+| tile-signoff-11 | qra_tile | a2ba291 (database of tile-signoff-10) | `signoff --release`: PASS, 28 checks | +17.6 `signoff` | 0 | +6.1 `signoff` | 0 | 0 | 28,647 | 4,307 | release.rst |
+| top-place-7 | qra_top | a2ba291, clean checkout | placement (one flop mirrored unlike top-place-6) | -10.3 | -528 | | | | | | release.rst |
+| top-cts-10 | qra_top | a2ba291, clean checkout | clock tree | +20.7 | 0 | +14.8 | | | | | release.rst |
+| top-route-6 | qra_top | a2ba291, clean checkout | detailed route, extracted | -23.7 | -729 | -6.3 | 0 | | 28,643 | 3,771 | release.rst |
+| top-eco-6 | qra_top | a2ba291, clean checkout | ECO with driver sizing on extracted wires | +12.9 | 0 | +5.5 | | 0 router markers | 28,649 | 3,773 | release.rst |
+| top-vt-7 | qra_top | a2ba291, clean checkout | Vt swap (4 cells), reports, GDS | +17.0 (`make top-report`) | 0 | +6.5 (`make top-report`) | | 0 router markers | 28,649 | 3,773 | release.rst |
+| top-signoff-10 | qra_top | a2ba291 (database of top-vt-7) | full `signoff --record`: PASS, 29 checks | +17.0 `signoff` | 0 | +6.5 `signoff` | | 0 | 28,649 | 3,773 | release.rst |
+| top-signoff-11 | qra_top | a2ba291 (database of top-vt-7) | `signoff --release`: PASS, 30 checks | +17.0 `signoff` | 0 | +6.5 `signoff` | | 0 | 28,649 | 3,773 | release.rst |
+| bench-1 | qra_top | 55ab6d4's testbench on the RTL of a2ba291 | `signoff --only lock,design,bench,coverage,mutants`: 11 runs pass, coverage 99.7% / 99.2%, mutants 28 of 30 and 18 of 20 | | | | | | | | (commit message of 55ab6d4) |
+| mutant-proofs-1 | qra_tile, qra_sequencer | RTL of a2ba291 | `make -j 2 mutant-proofs`: 9 of 9 proved; demonstration 3 of 4 miters rise, free-28 undecided | | | | | | | | mutant_proofs.rst |
