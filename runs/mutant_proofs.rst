@@ -203,7 +203,7 @@ free-94    cycle 1       none needed: stage 19 is idle, so only the mutant copie
 free-104   cycle 4       in cycle 1, a MOVE wave with source LOOP and pass 0 at tile index 0, with no residual in
                          the loop. The operand's sign becomes the move's negate bit, which leaves on
                          ``chain_out_direction[0]``.
-free-28    undecided     not shown: ``dprove`` stopped at the CPU limit after 706 s, and a separate ``bmc3 -F 100``
+free-28    undecided     not shown: ``dprove`` stopped at the CPU limit after 706 s, and ``bmc3 -F 100``, run by hand,
                          reached only 17 frames in 1,500 s
 =========  ============  ======================================================================================
 

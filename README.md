@@ -114,7 +114,7 @@ Open or weak:
   and the north tiles' tied-off feedthrough inputs), where sign-off's flat run finds no judged pin over
   304.0 ps. The pins have no limit in the tile's view, so the flow repairs nothing there. Not investigated.
 - `make mutant-proofs-demonstration` fails: the miter of mutant 28 with free inputs, which must rise, was
-  left undecided by `dprove` (706 s) and by a 100-frame `bmc3` (17 frames in 1,500 s). The other three
+  left undecided by `dprove` (706 s) and by a 100-frame `bmc3` run by hand (17 frames in 1,500 s). The other three
   miters, a bench-caught mutant among them, rise as they must (runs/mutant_proofs.rst).
 - The hand-off manifest names the commit as a2ba291-dirty, because `signoff --record` had rewritten
   `runs/signoff.csv` in the checkout before `make handoff` ran.
