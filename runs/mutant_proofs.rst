@@ -207,6 +207,9 @@ free-28    undecided     not shown: ``dprove`` stopped at the CPU limit after 70
                          reached only 17 frames in 1,500 s
 =========  ============  ======================================================================================
 
+The miters of mutants 25, 94 and 104 were run before the last change to the start state (gated flops now
+start free), which only frees more start values, and were not run again with the committed script.
+
 ``make mutant-proofs-demonstration`` therefore ends with DEMONSTRATION FAIL (1 of 4 miters not shown to
 rise). Mutant 28 needs a vectoring wave and a later read of its residual, which is deeper than either
 engine reached. The tile's own bench catches the same change in every tile (a scratch ``gain2_vectoring``

@@ -115,7 +115,8 @@ Open or weak:
   304.0 ps. The pins have no limit in the tile's view, so the flow repairs nothing there. Not investigated.
 - `make mutant-proofs-demonstration` fails: the miter of mutant 28 with free inputs, which must rise, was
   left undecided by `dprove` (706 s) and by a 100-frame `bmc3` run by hand (17 frames in 1,500 s). The other three
-  miters, a bench-caught mutant among them, rise as they must (runs/mutant_proofs.rst).
+  miters, a bench-caught mutant among them, rose as they must, but in a run made before the proofs' last
+  change to the start state, which only frees more start values. They were not run again (runs/mutant_proofs.rst).
 - The hand-off manifest names the commit as a2ba291-dirty, because `signoff --record` had rewritten
   `runs/signoff.csv` in the checkout before `make handoff` ran.
 
