@@ -265,8 +265,8 @@ proc slew_misses {limit} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
-  # A design limit above the kit's leaves each cell pin its Liberty limit (320 ps) again, and the tiles' pins,
-  # which the view gives none, unjudged as before.
+  # A design limit above the kit's leaves each cell pin its Liberty limit (320 ps) again, and each tile pin the
+  # limit of the tile's view.
   set_max_transition 1e6 [current_design]
   set pins {}
   foreach line [split $text \n] {
@@ -312,9 +312,9 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       if {$inst eq "NULL"} {
         set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
       }
-      # A tile's or a bank's pin has no limit of its own here: the top reads the tile through its view, whose
-      # input capacitance is not the wire that sign-off's flat run sees, and the pin's first cell is judged there.
-      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      # A bank's pin has no limit of its own, and the design limit above would judge it at 304 ps. A tile's pin has
+      # its view's limit and is sized for like any other.
+      if {$inst ne "NULL" && [[$inst getMaster] getName] eq "fakeregfile_128x64"} {
         incr block_pins
         continue
       }
@@ -339,7 +339,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     }
   }
   puts "eco: slew pass $pass, [expr {[llength $misses] / 2 - $block_pins}] cell pins and ports over\
-    [expr {0.95 * 320.0}] ps ($block_pins tile and bank pins not judged), [dict size $drivers] drivers sized up"
+    [expr {0.95 * 320.0}] ps ($block_pins bank pins not judged), [dict size $drivers] drivers sized up"
   if {![dict size $drivers]} break
   dict for {name master} $drivers {
     set from [[[$block findInst $name] getMaster] getName]

@@ -20,7 +20,7 @@ set columns [expr {$tiles / 2}]
 
 # Outline
 set die_width [expr {2 * $margin + $west_strip + $columns * $tile_width + ($columns - 1) * $channel + $east_strip}]
-set die_height [expr {2 * $margin + $south_strip + 2 * $tile_height + $channel}]
+set die_height [expr {2 * $margin + $south_strip + 2 * $tile_height + $channel + $north_strip}]
 puts [format "floorplan: %d tiles of %.3f x %.3f um, die %.3f x %.3f um, aspect %.2f" \
   $tiles $tile_width $tile_height $die_width $die_height [expr {$die_width / $die_height}]]
 

@@ -118,6 +118,32 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Tie cells at tile pins
+# A tied tile input is a constant in every mode, but the tile's view gives it a slew limit, and a tie cell drives
+# its wire with no buffer. Each must therefore stand beside its pin: before the north strip existed, the ties of
+# the north tiles' feedthrough inputs were legalised 100 um away in the middle channel and reached 510 ps.
+set tie_reach [expr {round(5.0 * $dbu)}]
+set tie_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [list $tie_high_cell $tie_low_cell]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![[[$load getInst] getMaster] isBlock]} continue
+      set pin [$load getBBox]
+      set distance [expr {abs(([$pin xMin] + [$pin xMax] - [$box xMin] - [$box xMax]) / 2) + \
+        abs(([$pin yMin] + [$pin yMax] - [$box yMin] - [$box yMax]) / 2)}]
+      if {$distance > $tie_reach} {
+        error "tie cell [$inst getName] stands [expr {$distance / double($dbu)}] um from its pin\
+          [[$load getInst] getName]/[[$load getMTerm] getName]"
+      }
+      incr tie_count
+    }
+  }
+}
+puts "tie cells: $tie_count tile pins tied, each within 5 um of its tie cell"
 write_db $top_dir/3_place.odb
 
 # Reports

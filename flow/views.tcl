@@ -180,6 +180,81 @@ foreach port [get_ports $data_inputs] {
     }
 }
 
+# Pin limits
+# Each input gets the tightest Liberty slew limit of its first cells inside the tile, less what the tile's own wire
+# adds to a 320 ps edge on the way there. Each output gets its last cell's capacitance limit, less the tile's own
+# wire and loads on that net. Without them the top judges no net at a tile pin, and its flow read 1.66 ns at the
+# scan_en pins of the north row. The Liberty limits are read from a report with every pin overdriven.
+proc limit_report {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+    set text [sta::redirect_string_end]
+    set limits {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+([-0-9.eE+]+)\s+([-0-9.eE+]+)\s+[-0-9.eE+]+\s+\(VIOLATED\)} $line -> name limit value]} {
+            dict set limits $name [list $limit $value]
+        }
+    }
+    return $limits
+}
+proc port_net {port} {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {$net eq ""} {
+        error "port [get_full_name $port] has no net of its name"
+    }
+    return $net
+}
+set overload 1e6
+set all_data_inputs [all_inputs]
+set_input_transition 1e5 $all_data_inputs
+set_load $overload [all_outputs]
+set overdriven [limit_report]
+set_input_transition 320 $all_data_inputs
+set_load 0 [all_outputs]
+set pin_limits {}
+foreach port [get_ports $all_data_inputs] {
+    set name [get_full_name $port]
+    set limit ""
+    set slew 320.0
+    foreach pin [get_pins -quiet -of_objects [port_net $port]] {
+        if {[get_property $pin direction] ne "input"} continue
+        set pin_name [get_full_name $pin]
+        if {![dict exists $overdriven $pin_name]} {
+            error "input $name: load $pin_name shows no slew limit"
+        }
+        set pin_limit [lindex [dict get $overdriven $pin_name] 0]
+        set limit [expr {$limit eq "" ? $pin_limit : min($limit, $pin_limit)}]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    if {$limit eq ""} {
+        error "input $name drives no cell inside the tile"
+    }
+    dict set pin_limits $name [format "max_transition : %.3f;" [expr {$limit - ($slew - 320.0)}]]
+}
+foreach port [get_ports [all_outputs]] {
+    set name [get_full_name $port]
+    set drivers [get_pins -quiet -of_objects [port_net $port] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        error "output $name has [llength $drivers] drivers inside the tile"
+    }
+    set driver_name [get_full_name [lindex $drivers 0]]
+    if {![dict exists $overdriven $driver_name]} {
+        error "output $name: driver $driver_name shows no capacitance limit"
+    }
+    lassign [dict get $overdriven $driver_name] limit load
+    dict set pin_limits $name [format "max_capacitance : %.3f;" [expr {$limit - ($load - $overload)}]]
+}
+set tightest {}
+dict for {name text} $pin_limits {
+    regexp {^(\w+) : ([-0-9.]+);} $text -> kind value
+    if {![dict exists $tightest $kind] || $value < [lindex [dict get $tightest $kind] 1]} {
+        dict set tightest $kind [list $name $value]
+    }
+}
+dict for {kind entry} $tightest {
+    puts "pin limits: tightest $kind [lindex $entry 1] at [lindex $entry 0]"
+}
+
 set model [open $lib_file]
 set lines [split [read $model] \n]
 close $model
@@ -191,6 +266,9 @@ set kept 0
 set written {}
 foreach line $lines {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
+        set check ""
+    } elseif {[regexp {^\s*bus\(} $line]} {
+        set pin ""
         set check ""
     } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
     } elseif {[regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge]} {
@@ -207,6 +285,16 @@ foreach line $lines {
         }
     }
     lappend written $line
+    if {[regexp {^(\s*)direction : (input|output);} $line -> indent] && $pin ni {"" VDD VSS}} {
+        if {![dict exists $pin_limits $pin]} {
+            error "pin $pin of the model has no measured limit"
+        }
+        lappend written "$indent[dict get $pin_limits $pin]"
+        dict unset pin_limits $pin
+    }
+}
+if {[dict size $pin_limits]} {
+    error "[dict size $pin_limits] ports are missing from the model, such as [lindex [dict keys $pin_limits] 0]"
 }
 set model [open $lib_file w]
 puts -nonewline $model [join $written \n]
