@@ -128,6 +128,37 @@ foreach row [$block getRows] {
   }
 }
 puts "rows: $channel_rows row segments taken out of the channels between tiles"
+
+# North strip
+# cut_rows keeps about 2 um clear round each tile, which empties the north strip above the tiles and leaves short
+# row pieces in its channels and at the edges of the middle channel, with no strap to feed them. The pieces
+# go, and the strip's rows are laid again from the west strip to the east strip, so that the tie cells of the
+# north tiles' feedthrough inputs stand beside their pins. Those rails reach the grid in both strips.
+set north_top [tcl::mathfunc::max {*}[lmap inst $tile_insts {[$inst getBBox] yMax}]]
+set south_top [tcl::mathfunc::min {*}[lmap inst $tile_insts {[$inst getBBox] yMax}]]
+set strip_rows {}
+set pieces 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $north_top} {
+    dict set strip_rows [$box yMin] [list [$row getOrient] [$row getSite]]
+    odb::dbRow_destroy $row
+  } elseif {[$box yMax] > $south_top && [$box xMin] >= $band_x1 && [$box xMax] <= $band_x2} {
+    odb::dbRow_destroy $row
+    incr pieces
+  }
+}
+set core [$block getCoreArea]
+dict for {y entry} $strip_rows {
+  lassign $entry orient site
+  set sites [expr {([$core xMax] - [$core xMin]) / [$site getWidth]}]
+  odb::dbRow_create $block NORTH_STRIP_$y $site [$core xMin] $y $orient \
+    HORIZONTAL $sites [$site getWidth]
+}
+puts "rows: $pieces channel pieces taken out, [dict size $strip_rows] rows laid across the north strip"
+if {[dict size $strip_rows] < 2} {
+  error "the north strip holds [dict size $strip_rows] rows above the tiles"
+}
 foreach inst $tile_insts {
   set box [$inst getBBox]
   create_blockage -region [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
@@ -138,6 +169,8 @@ foreach inst $bank_insts {
     [expr {[microns [$box xMax]] + $bank_halo}] [expr {[microns [$box yMax]] + $bank_halo}]]
 }
 
-tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
+# cut_rows above has cut every row round the tiles, so tapcell cuts nothing more, and the north strip keeps
+# its rows over the tiles.
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_y 0
 
 write_db $top_dir/2_2_macros.odb
