@@ -12,10 +12,6 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Scan enable is held high for the whole shift, so the clock gates pass the clock
-# and every scan flop takes SI.
-set_case_analysis 1 [get_ports scan_en]
-
 # Boundary drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -28,6 +24,13 @@ set_input_delay {*}$outside -max 2000 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Scan enable
+# scan_en switches between the last shift edge and the capture edge, so it is
+# timed here as in the functional mode. The top gives it 2.0 ns at its port and
+# 500 ps for its tree to the tiles.
+set_input_delay {*}$outside -max 2500 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Functional ports
 # They keep the functional budgets. A 10 ns period meets the late side easily,

@@ -11,9 +11,6 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 60 [get_clocks hclk]
 set_clock_uncertainty -hold 10 [get_clocks hclk]
 
-# Every scan flop takes its scan input in this mode.
-set_case_analysis 1 [get_ports scan_en]
-
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -40,6 +37,13 @@ set_input_delay {*}$core_clock -max 2000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 2000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# Scan enable
+# scan_en is left free in this mode so that its tree is timed and its slew judged in both levels. The tester drops
+# it after the last shift edge and raises it again after the capture edge, and it must settle at every SE pin and
+# clock-gate test pin within one shift period. It gets the same fifth of the period as the other ports.
+set_input_delay {*}$core_clock -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 
 # AHB-Lite slave, with hresetn released on hclk
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*]

@@ -74,6 +74,9 @@ proc read_top_constraints {} {
     error "the constraints name an object that does not exist: $line"
   }
   unset_case_analysis [get_ports scan_en]
+  # The shift mode times scan_en with no delay on its early side. It gets the same hold budget here, so that its
+  # tree's hold is repaired with the functional paths. On the old tree a top SE pin missed hold by 5.3 ps at FF.
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 }
 
 # Stage figures

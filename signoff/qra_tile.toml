@@ -82,6 +82,12 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
+# scan_en switches in a capture cycle: the top's 2.0 ns at its port and 0.5 ns for its tree to the tiles.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+
 # Scan flops and chains
 [[inserted]]
 hold = { scan_en = 0 }

@@ -323,6 +323,102 @@ foreach {check path_delay} {setup max hold min} {
   }
 }
 
+# Scan enable across both levels
+# The shift mode leaves scan_en free, so its tree from the port through the top and into every tile is timed to
+# each SE pin and clock-gate test pin. Each group gets its worst setup and hold slack, latest arrival and worst
+# slew, and every pin of the tree is held to the kit's 320 ps slew limit.
+if {$mode eq "shift" && $tile_lib eq ""} {
+  set enable_port [get_ports scan_en]
+  set slew_limit 320.0
+  # The tree is traced from the port through buffers, inverters and the tiles' boundaries to its last pins.
+  set groups {}
+  set tree_pins {}
+  set nets [list [get_nets scan_en]]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [get_full_name $net]]} continue
+    dict set seen [get_full_name $net] 1
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} continue
+      if {[get_property $pin is_hierarchical]} {
+        set inner [get_nets -quiet [get_full_name $pin]]
+        if {$inner ne ""} {
+          lappend nets $inner
+        }
+        continue
+      }
+      lappend tree_pins $pin
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      set level [expr {[string first / [get_full_name $cell]] >= 0 ? "tile" : "top"}]
+      if {[string match SDFH* $master] && [get_property $pin name] eq "SE"} {
+        dict lappend groups "$level scan flops" $pin
+      } elseif {[string match ICG* $master] && [get_property $pin name] eq "SE"} {
+        dict lappend groups "$level clock gates" $pin
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend nets [get_nets -of_objects $output]
+        }
+      } else {
+        lappend problems "scan_en reaches [get_full_name $pin] ($master), which is no SE pin"
+      }
+    }
+  }
+  foreach group {"top scan flops" "top clock gates" "tile scan flops" "tile clock gates"} {
+    if {![dict exists $groups $group]} {
+      dict set groups $group {}
+    }
+  }
+  puts "scan enable, mode $mode, corner $corner ($process)"
+  puts [format "%-18s %6s %12s %12s %14s %12s" group pins "setup (ps)" "hold (ps)" "arrival (ps)" "slew (ps)"]
+  dict for {group pins} $groups {
+    if {![llength $pins]} {
+      puts [format "%-18s %6d %12s %12s %14s %12s" $group 0 - - - -]
+      continue
+    }
+    set figures {}
+    foreach path_delay {max min} {
+      set path_ends [find_timing_paths -from $enable_port -to $pins -path_delay $path_delay \
+        -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $path_ends]} {
+        lappend problems "scan_en has no [dict get {max setup min hold} $path_delay] path to the $group"
+        lappend figures {}
+        continue
+      }
+      set path_end [lindex $path_ends 0]
+      lappend figures [list [get_property $path_end slack] [get_property [lindex [get_property $path_end points] end] arrival]]
+    }
+    lassign $figures setup hold
+    set worst_slew 0.0
+    foreach pin $pins {
+      set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+    }
+    puts [format "%-18s %6d %12.1f %12.1f %14.1f %12.1f" $group [llength $pins] [lindex $setup 0] [lindex $hold 0] \
+      [lindex $setup 1] $worst_slew]
+    foreach check {setup hold} {
+      set slack [lindex [set $check] 0]
+      if {$slack ne "" && $slack < 0} {
+        lappend problems [format "scan_en %s slack %.1f ps at the %s" $check $slack $group]
+      }
+    }
+  }
+  set worst_pin {}
+  set worst_slew 0.0
+  foreach pin $tree_pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "scan enable tree: worst slew %.1f ps at %s" $worst_slew $worst_pin]
+  if {$worst_slew > $slew_limit} {
+    lappend problems [format "scan_en tree slew %.1f ps at %s, over %.0f ps" $worst_slew $worst_pin $slew_limit]
+  }
+}
+
 if {$top_spef eq "none"} {
   puts "note: the top's nets carry no parasitics in this run"
 }
