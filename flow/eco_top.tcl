@@ -5,8 +5,6 @@ read_db $top_dir/5_3_route.odb
 read_top_libs
 set_top_rc
 set ::clock_tree_built 1
-read_top_constraints
-set_propagated_clock [all_clocks]
 apply_dont_use
 keep_crossings_straight
 set block [ord::get_db_block]
@@ -21,6 +19,16 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -congestion_report_file $top_dir/6_eco_congestion.rpt -verbose
 estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $top_dir/5_3_route.spef
+}
+
+# Constraints on extracted wires
+# The reference registers of the port budgets are picked when the constraints are read, so they come after the
+# SPEF, as at sign-off, and the SPEF is read once more for the port loads they set. The clock balance below
+# still moves the picked registers, and the stage's last reports print how far.
+read_top_constraints
+set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $top_dir/5_3_route.spef
 }
@@ -462,6 +470,7 @@ global_route -end_incremental
 # The router stops after its sixth pass, as in the route stage. Where it still finds a pin without an access
 # point (DRT-1231), the nets of that pin's cell lose their wires too and the router runs again, three times at
 # most.
+file delete -force $top_dir/6_eco_drc.rpt
 set attempt 0
 while {1} {
   incr attempt
@@ -490,6 +499,19 @@ while {1} {
 }
 if {![design_is_routed]} {
   error "the ECO route left open nets"
+}
+
+# Router markers
+# The route stage may leave markers for this stage to clear, but no later stage routes, so any marker left here
+# stops the flow. The router writes the report on every run, empty when it found nothing.
+if {![file exists $top_dir/6_eco_drc.rpt]} {
+  error "the ECO route wrote no marker report"
+}
+set report [open $top_dir/6_eco_drc.rpt]
+set marker_count [regexp -all -line {^violation type:} [read $report]]
+close $report
+if {$marker_count} {
+  error "the ECO route left $marker_count router markers, listed in 6_eco_drc.rpt"
 }
 
 # Straight crossings

@@ -116,7 +116,67 @@ foreach {cell port} [list $tie_high_cell H $tie_low_cell L] {
 estimate_parasitics -placement
 repair_design
 detailed_placement
-optimize_mirroring
+
+# Mirroring
+# optimize_mirroring visits nets of equal length in the order of their addresses in memory, and that order
+# decided whether row_occupancy[5] was flipped in two builds of the same flow. The same greedy pass is made
+# here, nets of over 100 pins left out as there, with ties taken by net id, so that every build flips the
+# same cells.
+set net_length {}
+set boxes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]] > 100} continue
+  set box [$net getTermBBox]
+  dict set net_length $net [expr {[$box dx] + [$box dy]}]
+  lappend boxes [list [dict get $net_length $net] [$net getId] $net $box]
+}
+set candidates {}
+set seen {}
+foreach entry [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $boxes]] {
+  lassign $entry length id net box
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isCore] || [$inst isFixed] || [dict exists $seen $inst]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$found && ($x == [$box xMin] || $x == [$box xMax] || $y == [$box yMin] || $y == [$box yMax])} {
+      lappend candidates $inst
+      dict set seen $inst 1
+    }
+  }
+}
+set length_before [tcl::mathop::+ {*}[dict values $net_length]]
+set mirrored 0
+foreach inst $candidates {
+  set nets {}
+  set saved {}
+  set before 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![dict exists $net_length $net]} continue
+    lappend nets $net
+    lappend saved $net [dict get $net_length $net]
+    incr before [dict get $net_length $net]
+  }
+  set orient [$inst getOrient]
+  $inst setLocationOrient [dict get {R0 MY MY R0 MX R180 R180 MX R90 MXR90 MXR90 R90 R270 MYR90 MYR90 R270} $orient]
+  set after 0
+  foreach net $nets {
+    set box [$net getTermBBox]
+    dict set net_length $net [expr {[$box dx] + [$box dy]}]
+    incr after [dict get $net_length $net]
+  }
+  if {$after > $before} {
+    $inst setLocationOrient $orient
+    foreach {net length} $saved {
+      dict set net_length $net $length
+    }
+  } else {
+    incr mirrored
+  }
+}
+puts [format "mirroring: %d of %d cells mirrored, net length %.1f to %.1f um" $mirrored [llength $candidates] \
+  [expr {$length_before / double($dbu)}] [expr {[tcl::mathop::+ {*}[dict values $net_length]] / double($dbu)}]]
+
 check_placement -verbose
 
 # Tie cells at tile pins
@@ -145,6 +205,7 @@ foreach inst [$block getInsts] {
 }
 puts "tie cells: $tie_count tile pins tied, each within 5 um of its tie cell"
 write_db $top_dir/3_place.odb
+write_def $top_dir/3_place.def
 
 # Reports
 estimate_parasitics -placement

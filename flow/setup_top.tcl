@@ -264,6 +264,7 @@ proc write_routed_reports {spef_name stage} {
   puts [exec cat $top_dir/${stage}_clock.rpt]
   write_top_summary $top_dir/${stage}_summary.rpt
   puts [exec cat $top_dir/${stage}_summary.rpt]
+  reference_offsets
 }
 
 # Straight crossings
@@ -307,16 +308,19 @@ proc reference_offsets {} {
     error "the constraints set no port budget against a reference register"
   }
   set offsets {}
-  foreach key $keys {
+  foreach key [lsort $keys] {
     regexp {^([^,]+),} $key -> clock
     set pin $::clock_arrival::chosen($key)
     set arrivals [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock]
+    set line "reference register of $clock: [sta::get_full_name $pin], offset"
     foreach corner {slow fast} {
       set offset [expr {[mean_clock_arrival $clock $corner] - [dict get $arrivals $corner] * 1e12}]
+      append line [format " %+.1f ps at %s" $offset $corner]
       if {![dict exists $offsets $corner] || $offset > [dict get $offsets $corner]} {
         dict set offsets $corner $offset
       }
     }
+    puts $line
   }
   return $offsets
 }

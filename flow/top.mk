@@ -13,7 +13,7 @@ TILE_ABSTRACT := $(TILE_VIEWS)/qra_tile.lef $(TILE_VIEWS)/qra_tile_slow.lib $(TI
 TOP_VIEWS := TOP_DIR=$(TOP_DIR) TILE_LEF=$(TILE_VIEWS)/qra_tile.lef TILE_LIB_SLOW=$(TILE_VIEWS)/qra_tile_slow.lib \
 	TILE_LIB_FAST=$(TILE_VIEWS)/qra_tile_fast.lib TILE_LIB_TYPICAL=$(TILE_VIEWS)/qra_tile_typical.lib
 
-.PHONY: top-synth top-floorplan top-place top-scan top-cts top-groute top-route top-eco top-vt top-report top-gds top-signoff bumps-check check-top top-clean
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-groute top-route top-eco top-vt top-report top-gds top-checksums top-signoff bumps-check check-top top-clean
 
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/2_4_pdn.odb
@@ -53,7 +53,7 @@ $(TOP_DIR)/2_3_pins.odb: flow/pins_top.tcl $(TOP_SETUP) $(TOP_DIR)/2_2_macros.od
 $(TOP_DIR)/2_4_pdn.odb $(TOP_DIR)/bumps.toml &: flow/pdn_top.tcl $(TOP_SETUP) $(TOP_DIR)/2_3_pins.odb
 	$(call top_stage,$(TOP_OPENROAD) flow/pdn_top.tcl,2_4_pdn)
 
-$(TOP_DIR)/3_place.odb: flow/place_top.tcl $(TOP_SETUP) constraints/qra_top.func.sdc $(TOP_DIR)/2_4_pdn.odb
+$(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: flow/place_top.tcl $(TOP_SETUP) constraints/qra_top.func.sdc $(TOP_DIR)/2_4_pdn.odb
 	$(call top_stage,$(TOP_OPENROAD) flow/place_top.tcl,3_place)
 
 # The scan stage also writes scan_chains.txt.
@@ -87,6 +87,12 @@ $(TOP_DIR)/final.png: flow/picture.py $(TOP_DIR)/final.def
 # The tiles' own layout is merged into the top's GDS, and the banks stay black boxes.
 $(TOP_DIR)/final.gds: flow/stream_top.py $(TOP_DIR)/final.def $(TILE_VIEWS)/final.gds
 	$(call top_stage,$(PYTHON_EXE) flow/stream_top.py $(TOP_DIR)/final.def $(TILE_VIEWS)/final.gds $@,8_stream)
+
+# Checksums of the top's placement, chains and final views, so that two builds compare by diff
+TOP_CHECKED := 3_place.def scan_chains.txt final.def final.v final.gds
+top-checksums: $(addprefix $(TOP_DIR)/,$(TOP_CHECKED))
+	cd $(TOP_DIR) && sha256sum $(TOP_CHECKED) > checksums.txt
+	cat $(TOP_DIR)/checksums.txt
 
 # The sign-off configuration reads the bump feed points from a committed copy of the grid stage's table.
 bumps-check: $(TOP_DIR)/bumps.toml

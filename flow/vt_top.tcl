@@ -8,8 +8,6 @@ read_db $top_dir/6_eco.odb
 read_top_libs
 set_top_rc
 set ::clock_tree_built 1
-read_top_constraints
-set_propagated_clock [all_clocks]
 # A swap drops the extracted wires of the nets on the swapped cell, so the SPEF is read again after each batch.
 proc read_eco_spef {} {
   global top_dir
@@ -17,6 +15,14 @@ proc read_eco_spef {} {
     read_spef -corner $corner $top_dir/6_eco.spef
   }
 }
+
+# Constraints on extracted wires
+# The reference registers of the port budgets are picked when the constraints are read, so the SPEF comes first,
+# as at sign-off. Picked on a tree without wires, the core clock's register sat 4.1 ps after its mean at SS on the
+# release build's ECO database, and the stage read 3.8 ps of setup where the one-corner report reads 8.5 ps.
+read_eco_spef
+read_top_constraints
+set_propagated_clock [all_clocks]
 read_eco_spef
 set block [ord::get_db_block]
 

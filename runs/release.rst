@@ -221,7 +221,7 @@ Top, flow                                   23e2cf0 (top-*-5, -6)    a2ba291 (to
 Route, setup / hold (SS / FF)               -5.5 / +2.2 ps           -23.7 / -6.3 ps
 ECO, setup / hold (SS / FF)                 +20.6 / +5.5 ps          +12.9 / +5.5 ps
 Router markers after the ECO                52                       0
-Vt swap                                     none needed              4 cells to SLVT
+Vt swap                                     none needed              6 cells to SLVT
 ``make top-report``, func, SS setup         +20.6 ps                 +17.0 ps
 ``make top-report``, func, FF hold          +7.2 ps                  +6.5 ps
 ==========================================  =======================  =======================

@@ -99,15 +99,21 @@ The RTL is frozen at commit bc0cd3c. Closed:
   The other three rest on two rules of the chain ports, which are proved for the sequencer and for each
   tile. The step from the tiles to the top is an argument on the top's wiring, not a machine proof, and
   the sign-off command still counts the four as survivors.
+- the ECO stage stops when its route leaves a router marker. The build of 23e2cf0 would have stopped on its
+  52 markers, and the release build's route left none (runs/top_rebuild.rst).
 
 Open or weak:
 
-- **The top's layout is not repeatable bit for bit.** The placement stage's `optimize_mirroring` flipped
-  one flop (`row_occupancy[5]`, R0 in the build of 23e2cf0 and MY in the release build) from identical
-  inputs, and the scan chains, tree, routes and ECO differ from there on. Both builds pass sign-off
-  (setup +20.6 and +17.0 ps at SS), but a rebuild of a2ba291 may not reproduce these figures exactly.
-- The ECO stage does not stop on router markers. The release build's ECO route ended with none, while the
-  build of 23e2cf0 left 52 on clock nets against the rails. Sign-off's drc and routing passed on both.
+- **Two full rebuilds of one commit have not been compared.** `optimize_mirroring` flipped
+  `row_occupancy[5]` in one build of the release flow and not in another, because it takes nets of equal
+  length in the order of their addresses in memory. The placement stage now makes the same pass with ties
+  taken by net id. It rebuilt the release build's placement, and the scan and tree stages then rebuilt its
+  chains and tree, each bit for bit (runs/top_rebuild.rst). The routing stages were not rerun.
+  `make top-checksums` writes the checksums that two builds are compared by.
+- The ECO and Vt stages now read the constraints after the SPEF, so that their reference registers are
+  picked on extracted wires as at sign-off. On the release build's ECO database the Vt stage then swaps no
+  cell, where it swapped six, and reads +8.6 ps of setup at SS. The ECO stage has not run since this change,
+  and its repairs will differ, so the release figures in this file hold for the release database only.
 - The tile tree's mean insertion delay is 188 ps at SS, 8 ps over its 180 ps share of the 595 ps target.
   The target across both levels is met (558.0 ps).
 - The flow's own timing of the top reads slews up to 1.6 ns at tile input pins (scan enables, scan inputs

@@ -66,8 +66,11 @@ area in um2. Records are in the .rst files named in the last column.
 | top-cts-10 | qra_top | a2ba291, clean checkout | clock tree | +20.7 | 0 | +14.8 | | | | | release.rst |
 | top-route-6 | qra_top | a2ba291, clean checkout | detailed route, extracted | -23.7 | -729 | -6.3 | 0 | | 28,643 | 3,771 | release.rst |
 | top-eco-6 | qra_top | a2ba291, clean checkout | ECO with driver sizing on extracted wires | +12.9 | 0 | +5.5 | | 0 router markers | 28,649 | 3,773 | release.rst |
-| top-vt-7 | qra_top | a2ba291, clean checkout | Vt swap (4 cells), reports, GDS | +17.0 (`make top-report`) | 0 | +6.5 (`make top-report`) | | 0 router markers | 28,649 | 3,773 | release.rst |
+| top-vt-7 | qra_top | a2ba291, clean checkout | Vt swap (6 cells), reports, GDS | +17.0 (`make top-report`) | 0 | +6.5 (`make top-report`) | | 0 router markers | 28,649 | 3,773 | release.rst |
 | top-signoff-10 | qra_top | a2ba291 (database of top-vt-7) | full `signoff --record`: PASS, 29 checks | +17.0 `signoff` | 0 | +6.5 `signoff` | | 0 | 28,649 | 3,773 | release.rst |
 | top-signoff-11 | qra_top | a2ba291 (database of top-vt-7) | `signoff --release`: PASS, 30 checks | +17.0 `signoff` | 0 | +6.5 `signoff` | | 0 | 28,649 | 3,773 | release.rst |
 | bench-1 | qra_top | 55ab6d4's testbench on the RTL of a2ba291 | `signoff --only lock,design,bench,coverage,mutants`: 11 runs pass, coverage 99.7% / 99.2%, mutants 28 of 30 and 18 of 20 | | | | | | | | (commit message of 55ab6d4) |
 | mutant-proofs-1 | qra_tile, qra_sequencer | RTL of a2ba291 | `make -j 2 mutant-proofs`: 9 of 9 proved; demonstration 3 of 4 miters rise, free-28 undecided | | | | | | | | mutant_proofs.rst |
+| top-place-8 | qra_top | a2ba291's flow, the release build's floorplan and tile views | placement, 7 runs: 3 as the build of 23e2cf0 and 4 as the release build (`row_occupancy[5]`) | -10.3 | -528 | | | | | | top_rebuild.rst |
+| top-place-9 | qra_top | a9695f6 with the mirroring in a fixed order | placement, 3 runs equal to the release build's; scan and tree stages equal to its too | -10.3 | -528 | | | | | | top_rebuild.rst |
+| top-vt-8 | qra_top | a9695f6 with the constraints read after the SPEF (the release build's ECO database) | Vt swap (no cell), GDS | +8.6 | 0 | +6.6 | | | 28,649 | 3,773 | top_rebuild.rst |
