@@ -72,7 +72,10 @@ those of release 1.0 (top-vt-7 and its tile, a2ba291).
        rules, so the three corners' files of a level hold the same extraction.
    * - SDC
      - both
-     - Constraints of the modes ``func`` and ``shift`` for each level.
+     - Constraints of the modes ``func`` and ``shift`` for each level as
+       sign-off reads them (``qra_top.func.sdc``), and the same constraints
+       with plain numbers for each corner (``qra_top.func_slow.sdc``), as
+       described under Constraints without the sign-off command.
    * - GDS
      - ``qra_top``
      - The full layout, with the kit's cells and the tile's own layout merged
@@ -186,6 +189,103 @@ therefore see ``clk`` at about the same time as the block's own registers, at
 every corner. The
 scan data ports carry a defined value only while ``scan_en`` is high, so in
 ``func`` their paths get two core periods and the chip must not use them.
+
+Constraints without the sign-off command
+========================================
+
+The project's SDCs count each port budget from one register, the one whose
+clock arrival is nearest the mean at the corner. The sign-off command's
+``at_mean_arrival`` chooses it once the tree is built, so these SDCs source
+that command's ``sdc.tcl``, and a timer without the command cannot read them.
+Such a timer should read the per-corner files instead, one for each level,
+mode and corner, for example ``qra_top.func_slow.sdc`` for the top in ``func``
+at SS. They are plain SDC with every budget a number against a named clock,
+and they keep the comments and the order of the project's files.
+
+The chosen register and its arrival change with the corner, so each file has
+them folded into its numbers. OpenSTA counts a ``-max`` delay from the
+register's late clock arrival and a ``-min`` delay from its early one, both
+with the 5% derates. We therefore add the late arrival to every ``-max`` input
+delay and the early one to every ``-min`` input delay, and subtract them from
+the output delays, because the register outside that captures an output sees
+its clock that much later. At SS the top's reference register sees ``clk``
+541.959 ps late and 473.340 ps early, so the ingress budget of 420 ps reads
+
+.. code-block:: none
+
+    set_input_delay -clock clk -max 961.959 $ingress_inputs
+    set_input_delay -clock clk -min 473.34 $ingress_inputs
+    set_output_delay -clock clk -max -121.959 [get_ports s_axis_row_tready]
+    set_output_delay -clock clk -min -473.34 [get_ports s_axis_row_tready]
+
+Each file names its reference registers and their arrivals in a comment. We
+found the rule by timing the tile both ways. With the late arrival on ``-max``
+and the early one on ``-min`` the worst slack of every port bus agreed to
+0.001 ps, while the mean of the two left every input bus 15.04 ps apart. No
+clock reconvergence credit is taken between the reference register and the
+registers of a path, and uncertainty and derates apply as before, so nothing
+else needs folding.
+
+``make handoff`` writes these files, one session for each. The session loads
+the level from the hand-off netlist and SPEF as sign-off loads it, the top
+with the tile's late Liberty view of the corner, reads the project's SDC and
+then rewrites its text line by line. A line that the rewrite does not
+understand stops the hand-off.
+
+Sign-off times the top through the tile's view, so the top's reference is one
+of its own registers. In a flat session the project's SDC would choose among
+the tiles' registers too, and at SS its reference would be 7.7 ps later on the
+late side and 3.5 ps later on the early side. A flat chip-level run with the
+per-corner files therefore keeps the budgets that the top was signed off
+against, and each port bus then reads exactly that shift better or worse than
+with the project's SDC read flat.
+
+``make -j 2 handoff-sdc-check`` times every level and mode at SS and FF once
+with the project's SDC and once with the per-corner file, loaded as sign-off
+loads it, and compares the worst setup and hold slack of the design and of
+every port bus. Run handoff-sdc-1 on the release 1.0 databases (a2ba291) gave
+the figures below. Every worst slack with the per-corner files lies within
+0.002 ps of the project's, on the design and on all 43 port buses of the tile
+and 32 of the top, and the project's equal sign-off's.
+
+.. list-table:: Worst slack with the project's SDC, in ps (handoff-sdc-1)
+   :header-rows: 1
+   :widths: 16 12 12 20 20 20
+
+   * - Level
+     - Mode
+     - Corner
+     - Setup
+     - Hold
+     - Largest difference
+   * - ``qra_tile``
+     - ``func``
+     - SS / FF
+     - 17.586 / 71.500
+     - 33.486 / 6.054
+     - 0.001
+   * - ``qra_tile``
+     - ``shift``
+     - SS / FF
+     - 7770.700 / 7867.490
+     - 33.486 / 6.054
+     - 0.002
+   * - ``qra_top``
+     - ``func``
+     - SS / FF
+     - 17.017 / 166.580
+     - 25.123 / 6.522
+     - 0.001
+   * - ``qra_top``
+     - ``shift``
+     - SS / FF
+     - 1392.444 / 1568.626
+     - 25.123 / 6.522
+     - 0.001
+
+The typical corner was compared by hand with the same sessions and agrees as
+closely. A file with one ingress budget 50 ps late fails the comparison on the
+ingress buses (``make handoff-sdc-check-demonstration``).
 
 Clock insertion delay and skew
 ==============================
@@ -390,9 +490,10 @@ Known limits
      - the kit's abstract only
      - every run
 
-The constraints take the mean clock arrival from a procedure of the sign-off
-command (``at_mean_arrival``), so a chip-level timing run without that command
-must give the same reference in its own way. With slow and fast corners loaded
-in one session that procedure picks a compromise register, 15.4 ps from the
-slow corner's own mean on top-vt-2, so the block's figures are given one corner
-a session.
+The project's constraints take the mean clock arrival from a procedure of the
+sign-off command (``at_mean_arrival``). With slow and fast corners loaded in one
+session that procedure picks a compromise register, 15.4 ps from the slow
+corner's own mean on top-vt-2, so the block's figures are given one corner a
+session. A chip-level run without the command reads the per-corner files
+described under Constraints without the sign-off command, which are also one
+corner each.

@@ -15,8 +15,11 @@ HANDOFF_EARLY_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/qra_til
 HANDOFF_LIBS := $(HANDOFF_LATE_LIBS) $(HANDOFF_EARLY_LIBS)
 HANDOFF_SPEFS := $(foreach level,qra_tile qra_top,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).spef))
 HANDOFF_SDCS := $(foreach level,qra_tile qra_top,$(foreach mode,func shift,$(HANDOFF_DIR)/$(level).$(mode).sdc))
+HANDOFF_CORNER_SDCS := $(foreach level,qra_tile qra_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF_DIR)/$(level).$(mode)_$(corner).sdc)))
 HANDOFF_VIEWS := $(HANDOFF_DIR)/qra_tile.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/qra_tile.pins \
-	$(HANDOFF_DIR)/qra_tile.v $(HANDOFF_DIR)/qra_top.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/qra_top.gds
+	$(HANDOFF_DIR)/qra_tile.v $(HANDOFF_DIR)/qra_top.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_CORNER_SDCS) \
+	$(HANDOFF_DIR)/qra_top.gds
 
 .PHONY: handoff
 
@@ -98,6 +101,31 @@ $(HANDOFF_EARLY_LIBS): $(HANDOFF_DIR)/qra_tile_%_early.lib: $(HANDOFF_DIR)/qra_t
 	rm $(HANDOFF_LOGS)/qra_tile_$*.lib
 	$(call handoff_entry,$(HANDOFF_TILE)/final.odb with final.spef and qra_tile_$*.lib)
 
+# Constraints by corner
+# The project's SDCs count each port budget from the register that the sign-off command's at_mean_arrival
+# chooses, so a reader without that command cannot take them. Each level, mode and corner gets an SDC of its
+# own with the budgets as plain numbers, written from the hand-off views as sign-off loads that level: the
+# tile alone, and the top with the tile's late view of the corner.
+handoff_sdc_views = $(strip $(if $(filter qra_top,$(1)),$(addprefix $(HANDOFF_DIR)/,qra_top.v qra_top_$(2).spef \
+	qra_tile_$(2).lib qra_tile.lef),$(addprefix $(HANDOFF_DIR)/,qra_tile.v qra_tile_$(2).spef)))
+handoff_sdc_origin = $(strip $(if $(filter qra_top,$(1)),$(HANDOFF_TOP)/final.v with final.spef and qra_tile_$(2).lib,\
+	$(HANDOFF_TILE)/final.v with final.spef))
+
+define handoff_corner_sdc
+$(HANDOFF_DIR)/$(1).$(2)_$(3).sdc: flow/handoff_sdc.tcl flow/handoff_session.tcl $(TILE_COMMON) constraints/$(1).$(2).sdc \
+		$(call handoff_sdc_views,$(1),$(3))
+	@mkdir -p $(HANDOFF_LOGS)
+	$(TILE_TIME) env HANDOFF_SDC_LEVEL=$(1) HANDOFF_SDC_MODE=$(2) HANDOFF_SDC_CORNER=$(3) HANDOFF_SDC_VIEWS=$(HANDOFF_DIR) \
+		HANDOFF_SDC_OUT=$$@ HANDOFF_SDC_ORIGIN="$(call handoff_sdc_origin,$(1),$(3)), checkout $$(HANDOFF_COMMIT)" \
+		$(TILE_OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1).$(2)_$(3).log 2>&1 \
+		|| (tail -n 30 $(HANDOFF_LOGS)/sdc_$(1).$(2)_$(3).log; exit 1)
+	@tail -n 2 $(HANDOFF_LOGS)/sdc_$(1).$(2)_$(3).log
+	$$(call handoff_entry,constraints/$(1).$(2).sdc on $(notdir $(call handoff_sdc_views,$(1),$(3))))
+endef
+
+$(foreach level,qra_tile qra_top,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_corner_sdc,$(level),$(mode),$(corner))))))
+
 # Top layout with the tiles merged and the banks drawn as the kit's abstract
 HANDOFF_BANK_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
@@ -116,7 +144,8 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS)
 		done; test $$missing = 0
 	@{ echo "# Camaqua-QRA hand-off views, written by flow/handoff.mk"; \
 	   echo "# Corners: SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C. Each SPEF is the one extraction with the kit's rcx_patterns.rules."; \
-	   echo "# The SDC files source the sign-off command's sdc.tcl for the mean clock arrival at the registers."; \
+	   echo "# LEVEL.MODE.sdc are the project's constraints, which source the sign-off command's sdc.tcl for the mean clock arrival."; \
+	   echo "# LEVEL.MODE_CORNER.sdc hold the same budgets as plain numbers for one corner, for a timer without that command."; \
 	   printf '%-27s %-6s %-14s %s\n' "# file" corner commit source; \
 	   for view in $^; do cat $(HANDOFF_LOGS)/$$(basename $$view).entry; done; } > $@.new
 	mv $@.new $@

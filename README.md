@@ -156,4 +156,7 @@ top's sign-off about an hour (runs/release.rst). Each stage writes its database 
 
 After that, `make top-report` times the top one session a mode and corner, as sign-off does, and
 `make handoff` gathers the hand-off views into `build/handoff` with a manifest. `make view-check` times the
-hops through the tile's views against the flat netlists.
+hops through the tile's views against the flat netlists. The hand-off holds each SDC twice: as the project keeps it,
+for sign-off, and for each corner with the port budgets as plain numbers, for a timer without the sign-off
+command. `make -j 2 handoff-sdc-check` times every level and mode at SS and FF with both and fails on a
+difference over 1 ps (about 35 minutes, runs/handoff_sdc.rst).

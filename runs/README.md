@@ -74,3 +74,4 @@ area in um2. Records are in the .rst files named in the last column.
 | top-place-8 | qra_top | a2ba291's flow, the release build's floorplan and tile views | placement, 7 runs: 3 as the build of 23e2cf0 and 4 as the release build (`row_occupancy[5]`) | -10.3 | -528 | | | | | | top_rebuild.rst |
 | top-place-9 | qra_top | a9695f6 with the mirroring in a fixed order | placement, 3 runs equal to the release build's; scan and tree stages equal to its too | -10.3 | -528 | | | | | | top_rebuild.rst |
 | top-vt-8 | qra_top | a9695f6 with the constraints read after the SPEF (the release build's ECO database) | Vt swap (no cell), GDS | +8.6 | 0 | +6.6 | | | 28,649 | 3,773 | top_rebuild.rst |
+| handoff-sdc-1 | both | uncommitted scripts on a9695f6, databases and hand-off views of a2ba291 | per-corner hand-off SDCs, `make -j 2 handoff-sdc-check`: PASS, 8 of 8 within 0.002 ps of the project's SDCs | | | | | | | | handoff_sdc.rst |
