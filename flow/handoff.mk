@@ -21,9 +21,25 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/qra_tile.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/qra_
 	$(HANDOFF_DIR)/qra_tile.v $(HANDOFF_DIR)/qra_top.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_CORNER_SDCS) \
 	$(HANDOFF_DIR)/qra_top.gds
 
-.PHONY: handoff
+.PHONY: handoff handoff-clean-checkout
 
 handoff: $(HANDOFF_DIR)/manifest.txt
+
+# Clean checkout
+# The manifest names the commit of the checkout, so a view is written only from a clean one. signoff --record
+# rewrites runs/signoff.csv only where a figure moved: that file is then committed first, and the manifest names
+# the commit that holds it.
+handoff-clean-checkout:
+	@changed="$$(git status --porcelain --untracked-files=no)"; \
+	if [ -n "$$changed" ]; then \
+		echo "handoff: the checkout has uncommitted changes"; echo "$$changed"; \
+		if [ "$$(echo "$$changed" | awk '{print $$2}')" = runs/signoff.csv ]; then \
+			echo "handoff: signoff --record renewed runs/signoff.csv: commit it, then run make handoff again"; \
+		fi; \
+		exit 1; \
+	fi
+
+$(HANDOFF_VIEWS): | handoff-clean-checkout
 
 # Each view leaves its manifest line in the log folder: the file, its corner, the commit of the checkout that
 # wrote it and the database or file it came from.
