@@ -762,8 +762,8 @@ and 0.27 um row grid.
        channels of 9.99, east strip 15.012
    * - North-south
      - 277.290 um
-     - margins 2.16, bank strip 70.2, south tiles 97.47, middle channel 9.99,
-       north tiles 97.47
+     - margins 2.16, bank strip 69.12, south tiles 97.47, middle channel 9.99,
+       north tiles 97.47, north strip 1.08
 
 The tiles sit in two rows of ``TILES/2``. The south row holds tiles 0 to 7 from
 west to east, and the north row holds tiles 8 to 15 from east to west, each
@@ -782,6 +782,12 @@ the hold buffers on their inputs. The strip is about twice the bank height, so
 that a band above the banks takes the egress capture registers and the bank
 buses into the tiles. The north tiles' bank buses pass through the feedthrough
 of the south tile below them.
+
+Nothing lies north of the north tiles, so the top ties their feedthrough
+request inputs (``ft_n_read_*`` and ``ft_n_write_*``) to zero. A strip of four
+rows above the north row holds those tie cells, each beside its pin. Without
+it the nearest rows were in the middle channel, 100 um away, and a tie
+reached its pin through 100 um of wire with up to 510 ps of slew.
 
 The west strip holds the AHB-Lite slave, the synchronisers, the ingress and
 the sequencer. Tile 0's west edge is driven by the sequencer's launch

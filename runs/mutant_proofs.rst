@@ -207,8 +207,13 @@ free-28    undecided     not shown: ``dprove`` stopped at the CPU limit after 70
                          reached only 17 frames in 1,500 s
 =========  ============  ======================================================================================
 
-The miters of mutants 25, 94 and 104 were run before the last change to the start state (gated flops now
-start free), which only frees more start values, and were not run again with the committed script.
+These miters were first run before the last change to the start state (gated flops now start free). The
+committed script was run again on those three alone (mutant-proofs-demonstration-2, on the RTL and script of
+97c90dd), and each rose as before::
+
+    caught-25        25     FAILED, miter output high in cycle 34    ... dprove 206 s 403 MB
+    free-94          94     FAILED, miter output high in cycle 1     ... dprove 1 s 57 MB
+    free-104         104    FAILED, miter output high in cycle 4     ... dprove 1 s 57 MB
 
 ``make mutant-proofs-demonstration`` therefore ends with DEMONSTRATION FAIL (1 of 4 miters not shown to
 rise). Mutant 28 needs a vectoring wave and a later read of its residual, which is deeper than either
