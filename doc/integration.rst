@@ -47,7 +47,12 @@ those of release 1.0 (top-vt-7 and its tile, a2ba291).
        the writer would add that cell's delay (about 25 ps) to every arc.
        Setup checks are taken with a 320 ps input edge (the slew limit) and
        hold checks with an ideal one, and every check is measured again with
-       the 5% derates and raised where that reads larger.
+       the 5% derates and raised where that reads larger. From release 1.1
+       on, every signal pin carries the tile's own limit: each input a ``max_transition``, the
+       tightest Liberty limit of its first cells less what the tile's wire
+       adds to a 320 ps edge on the way there (242 to 320 ps at SS), and each
+       output a ``max_capacitance``, its last cell's limit less the tile's own
+       wire and loads (92 or 184 fF at SS).
    * - Early Liberty
      - ``qra_tile``
      - ``qra_tile_CORNER_early.lib`` for each corner, to be read with
@@ -112,6 +117,15 @@ early views read for hold. No hop reads better through the views than flat.
 Without the early views, hold through the late views alone read up to 16.3 ps
 better than flat at SS and 8.6 ps at FF on the same hops (top-vt-5).
 
+The tile's views are written from its functional constraints only, and they
+serve a ``shift`` run as well. In ``func`` the tile times ``scan_en`` and
+``scan_in`` like its other inputs (no case analysis holds ``scan_en``), so each
+view carries setup and hold checks from ``clk`` on ``scan_en`` and on every
+``scan_in`` bit, and an arc from ``clk`` to every ``scan_out`` bit. These
+checks and arcs follow from the tile's wires, cells and clock tree, which do
+not change with the mode, and the top's ``shift`` constraints give them the
+100 MHz period. Sign-off times the top's ``shift`` mode through these views.
+
 Clocks and modes
 ================
 
@@ -138,10 +152,16 @@ so the streams need no FIFO. Every crossing between ``clk`` and ``hclk`` is
 inside the block, through two-flop synchronisers or held-data handshakes.
 
 The block has two modes. In ``func`` the ``scan_en`` port is held low. In
-``shift`` ``scan_en`` is high and both clocks must be driven with the same
-100 MHz waveform, because top chain 0 runs from ``hclk`` flops into ``clk``
-flops through a lockup latch, which absorbs the skew between the two trees but
-not a different waveform.
+``shift`` both clocks must be driven with the same 100 MHz waveform, because
+top chain 0 runs from ``hclk`` flops into ``clk`` flops through a lockup latch,
+which absorbs the skew between the two trees but not a different waveform.
+``scan_en`` is high while the chains shift and low for the capture cycle. It
+is timed in ``shift`` like any other input, and it must reach the port within
+2.0 ns of the ``clk`` edge (the tile's own budget is 2.5 ns, which leaves
+0.5 ns for the top's tree). The tree must then settle at every SE pin and
+clock-gate test pin within the shift period, with every pin under the 320 ps
+slew limit at SS and FF. The release 1.0 layout was built with ``scan_en``
+held in both modes and does not meet this (see Known limits).
 
 Resets
 ======
@@ -422,7 +442,8 @@ Scan
 
 All chains come out to ports on the west edge, which the chip's test
 controller connects to its scan routing. Shift runs at 100 MHz with
-``scan_en`` high, as above. Top chain 0 holds the 89 fabric flops first, so
+``scan_en`` high, and ``scan_en`` switches for the capture cycle within the
+budget given above. Top chain 0 holds the 89 fabric flops first, so
 ``scan_in[0]`` is timed on ``hclk``, and then core flops behind the lockup
 latch ``scan_lockup_0``, which takes no shift position. The kit's scan flop
 has only an inverted output, so every flop in a chain inverts. The chain lists
@@ -479,10 +500,12 @@ Known limits
    * - DRC windows judged by sign-off
      - 426 of 2,128
      - top-signoff-10, a2ba291
-   * - Router markers left by the top's ECO stage
-     - none in the release build, 52 on clock nets in the build of 23e2cf0; the
-       stage does not stop on them, and sign-off's drc and routing pass
-     - top-eco-6, a2ba291
+   * - ``scan_en`` tree and tile pins of the release 1.0 layout
+     - 1,676 ps of slew at tile 8's ``scan_en`` buffer and 5.3 ps of hold
+       missed at a top SE pin at FF, with ``scan_en`` free; up to 605 ps at
+       ``scan_in`` tile pins and 510 ps at the tied ``ft_n_*`` inputs. The
+       flow that fixes them has not yet built a release.
+     - runs/tile_pins.rst, a2ba291
    * - Bank timing and power
      - typical-only model with a 10% derate, estimates
      - every run

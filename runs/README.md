@@ -75,3 +75,9 @@ area in um2. Records are in the .rst files named in the last column.
 | top-place-9 | qra_top | a9695f6 with the mirroring in a fixed order | placement, 3 runs equal to the release build's; scan and tree stages equal to its too | -10.3 | -528 | | | | | | top_rebuild.rst |
 | top-vt-8 | qra_top | a9695f6 with the constraints read after the SPEF (the release build's ECO database) | Vt swap (no cell), GDS | +8.6 | 0 | +6.6 | | | 28,649 | 3,773 | top_rebuild.rst |
 | handoff-sdc-1 | both | uncommitted scripts on a9695f6, databases and hand-off views of a2ba291 | per-corner hand-off SDCs, `make -j 2 handoff-sdc-check`: PASS, 8 of 8 within 0.002 ps of the project's SDCs | | | | | | | | handoff_sdc.rst |
+| mutant-proofs-demonstration-2 | qra_tile | RTL and script of 97c90dd | `tools/mutant_proofs.py --demonstrate caught-25 free-94 free-104`: all three rise | | | | | | | | mutant_proofs.rst |
+| tile-signoff-12 | qra_tile | release 1.0 tile with the views and constraints of bd35bcf (`scan_en` free in `shift`) | full `signoff`: 27 checks pass, `record` fails as it must (timed endpoints 26,694 against 22,470 recorded, exceptions 0 against 1) | +17.6 `signoff` | 0 | +6.1 `signoff` | 0 | 0 | 28,647 | 4,307 | tile_pins.rst |
+| top-place-10 | qra_top | 1f9536f's scripts on the release 1.0 tile with new views | placement, every tie within 5 um of its tile pin | -64.6 | -4771 | | | | | | tile_pins.rst |
+| top-cts-11 | qra_top | bd35bcf's scripts | clock tree | +9.3 | 0 | +15.0 | | | 28,232 | 3,737 | tile_pins.rst |
+| top-route-7 | qra_top | bd35bcf's scripts | detailed route, extracted (global route: -57.0, -147, hold -0.2) | +2.2 | 0 | -14.1 | 0 | 19 pins over their slew limit | 28,985 | 3,806 | tile_pins.rst |
+| top-eco-7 | qra_top | 97c90dd's ECO script | ECO, stopped on 261 router markers | | | | | 261 router markers | | | tile_pins.rst |
