@@ -9,8 +9,9 @@ are those of the design review of the plan. Findings 13 to 15 come from a
 second review of the plan, all found by reading, with nothing run. Findings 16
 to 19 come from a review of two later changes (the ingress row register as
 tile 0's row bus, and one egress wave per R row), by reading and with a copy
-of the schedule model and a 12-tile build. The fixes
-below are part of the specification.
+of the schedule model and a 12-tile build. Findings 20 to 23 were found on the
+release 1.0 databases, by runs of the flow's and the hand-off's own timing. The
+fixes below are part of the specification.
 
 A finding closes when the test or run in its last column exists and passes.
 The status column says which findings have reached that point, and reads
@@ -224,6 +225,56 @@ The status column says which findings have reached that point, and reads
      - Bench run registers, which reads STATUS with beat 0 of a row taken
        and beat 1 held back, first by the source and then by a pause
      - closed: passes in bench run registers (bench-1, 55ab6d4)
+
+   * - 20
+     - The hand-off SDCs sourced a procedure of the sign-off command for the
+       mean register arrival, so a chip-level timing run without that
+       command could not read them.
+     - serious
+     - ``make handoff`` writes SDCs of each level, mode and corner in which
+       every port budget is a number against a named clock, with the
+       corner's arrival folded in. The project's own SDCs keep their form.
+     - ``make handoff-sdc-check``, and its demonstration with a wrong budget
+     - closed on the release 1.0 databases: 8 of 8 within 0.002 ps, and
+       the demonstration fails (handoff-sdc-1); not yet run on release 1.1
+   * - 21
+     - The tile's views gave no pin a slew or capacitance limit, and sign-off
+       times the top through them, so no run judged a top net at a tile pin.
+       On release 1.0 the flow read 1,664 ps at the north tiles'
+       ``scan_en`` pins, 605 ps at ``scan_in`` pins and 510 ps at the tied
+       ``ft_n_*`` inputs, whose tie cells stood 100 um away.
+     - serious
+     - Every view pin carries the tile's own limit, a north strip of four
+       rows takes the tie cells beside their pins, and the ECO sizes drivers
+       for tile pins too.
+     - Sign-off's electrical check on the top, through the new views
+     - open: every tie stood within 5 um of its pin (top-place-10), but the
+       first top built with the fix stopped in the ECO on router markers
+       (top-eco-8) and has not reached sign-off
+   * - 22
+     - ``scan_en`` was held constant in both modes, so no run timed its tree
+       or judged its slew. With it free, the release 1.0 layout read 1,676 ps
+       at tile 8's ``scan_en`` buffer and missed hold by 5.3 ps at a top SE
+       pin at FF.
+     - serious
+     - The shift mode leaves ``scan_en`` free at both levels, with 2.0 ns
+       at the top's port and 2.5 ns at the tile's, and the flow repairs its
+       hold. Flat timing in ``shift`` reports the tree by pin group.
+     - Sign-off's ``shift`` mode at both levels and ``make flat-timing`` in
+       ``shift``
+     - open: the tile's shift mode passes sign-off's timing checks with
+       ``scan_en`` free (tile-signoff-12); the top has not reached sign-off
+       (top-eco-8)
+   * - 23
+     - Two builds of one commit placed ``row_occupancy[5]`` R0 and MY, and
+       every later stage differed, because ``optimize_mirroring`` took nets of
+       equal length in the order of their addresses.
+     - minor
+     - The placement stage makes the same pass with ties taken by net id.
+     - Three placements that rebuilt the release placement, chains and tree
+       bit for bit (runs/top_rebuild.rst), and two full builds compared by
+       ``make top-checksums``
+     - open: the two full builds have not run
 
 The design review of the plan also checked and found sound the pass counts and
 the order argument for bit exactness, the bank addressing of 16 slots by 8

@@ -510,8 +510,10 @@ if {![file exists $top_dir/6_eco_drc.rpt]} {
 set report [open $top_dir/6_eco_drc.rpt]
 set marker_count [regexp -all -line {^violation type:} [read $report]]
 close $report
+# The routed database is kept, so that the markers can be looked at where the router left them.
 if {$marker_count} {
-  error "the ECO route left $marker_count router markers, listed in 6_eco_drc.rpt"
+  write_db $top_dir/6_eco_failed.odb
+  error "the ECO route left $marker_count router markers, listed in 6_eco_drc.rpt (database in 6_eco_failed.odb)"
 }
 
 # Straight crossings

@@ -83,11 +83,26 @@ After detailed routing the flow read 19 pins over their limit, two of them tile 
 drove over 188 um (up to 401 ps). The ECO's driver sizing left 20 pins over 95% of their limit after six
 passes.
 
-The ECO's route then stalled at 261 router markers after its six passes (94 shorts, 81 end-of-line keep-outs
+The ECO's route then stalled at 261 router markers after its passes (94 shorts, 81 end-of-line keep-outs
 and 78 spacing markers, mostly on M2 and M3 above the banks at x 425 to 525 um and in the west strip), and
 the stage stopped on them as it now must (top-eco-7)::
 
     Error: eco_top.tcl, 515 the ECO route left 261 router markers, listed in 6_eco_drc.rpt
 
-The ECO stage now gives such markers up to two more rounds of six passes on the routed database, and keeps the
-database for diagnosis when they remain.
+The stage was run again with up to two more rounds of six passes on the routed database when markers remain
+(top-eco-8). Its second attempt went 669, 324, 318, 262, 261, 261 and 261 markers over the seven passes
+(``-droute_end_iter 6``), as the first run had ended, and the first pass of the first repair round left 261
+again. The count stopped moving after the fifth pass, so the router does not remove these markers, and the
+rounds were taken out again. The stage now keeps its routed
+database (``6_eco_failed.odb``) when it stops on markers, so that they can be looked at where the router left
+them. Release 1.0's ECO route cleared 330 markers in four passes (top-eco-6).
+
+Left open
+---------
+
+The markers lie above and below the banks and in the west strip. The north strip was taken from the bank
+strip, so the banks and the south tiles stand 1.152 um lower than in release 1.0, and the bank grid and the
+rows meet at new offsets there. That is the first suspect, not yet checked. Taking the north strip from the
+top margin instead would leave the south half of the floorplan exactly as in release 1.0. No database with
+these changes has reached sign-off, so their effect on setup, hold and the electrical check of the top is
+not known, and the release 1.1 run needs a top whose ECO ends without a marker.

@@ -15,9 +15,43 @@ Release 1.0 is commit a2ba291. From a clean checkout of it with an empty `build/
 built both levels to GDS and gave SIGNOFF PASS for the tile (27 checks, tile-signoff-10) and the top
 (29 checks, top-signoff-10), with +17.0 ps of setup at SS and +6.5 ps of hold at FF at the top, and every
 project check passed after it. `signoff run --release` then passed at both levels (tile-signoff-11,
-28 checks; top-signoff-11, 30 checks). The run is recorded in runs/release.rst. Later commits change only
-the testbench, the project's own checks and documents, and the figures below stay those of a2ba291 unless a
-row says otherwise.
+28 checks; top-signoff-11, 30 checks). The run is recorded in runs/release.rst. The figures below stay
+those of a2ba291 unless a row says otherwise.
+
+Release 1.1 is in preparation. Its changes to the views, constraints and flow have landed (below), and each
+was shown by a run on the release 1.0 databases or on a new build of the top, but the run from a clean
+checkout that will cut it, with its second build of the top for repeatability, has not been made. At the
+present commit `make -k signoff` does not complete: the first top built with these changes stopped in its
+ECO stage on 261 router markers (top-eco-8, see Status). Release 1.0 stays the reference.
+
+## Changes since release 1.0
+
+- **Constraints that stand alone.** `make handoff` also writes an SDC for each level, mode and corner in
+  which every port budget is a plain number against a named clock, with the reference register's late
+  arrival folded into each `-max` delay and its early arrival into each `-min` delay. `make -j 2
+  handoff-sdc-check` times every level and mode at SS and FF with both forms and found them within
+  0.002 ps on the design and on every port bus of release 1.0. Its demonstration fails on a 50 ps wrong
+  ingress budget (handoff-sdc-1, runs/handoff_sdc.rst).
+- **Judged tile pins.** Every signal pin of the tile's views carries the tile's own limit (`max_transition`
+  on inputs, 242 to 320 ps at SS, and `max_capacitance` on outputs). Sign-off times the top through these
+  views, and without limits nothing judged a top net at a tile pin: on release 1.0 the flow read 1,664 ps
+  at the north tiles' `scan_en` pins, 605 ps at `scan_in` pins and 510 ps at the tied `ft_n_*` inputs. A
+  north strip of four rows now holds those tie cells beside their pins, and the ECO sizes drivers for tile
+  pins too (runs/tile_pins.rst).
+- **A timed scan-enable tree.** The shift mode leaves `scan_en` free at both levels, with 2.0 ns at the
+  top's port and 2.5 ns at the tile's, so sign-off times its tree to every SE pin and clock-gate test pin
+  and judges its slew. `make flat-timing` in `shift` reports the tree by pin group across both levels. On
+  release 1.0 that tree read 1,676 ps at tile 8's `scan_en` buffer and missed hold by 5.3 ps at FF, and
+  the flow now repairs its hold. The tile's own shift mode passes sign-off's timing with it
+  (tile-signoff-12, whose `record` check fails only on the endpoint and exception counts that moved).
+- **A repeatable top build.** `optimize_mirroring` took nets of equal length in the order of their
+  addresses in memory, so `row_occupancy[5]` came out R0 in one build and MY in another. The placement
+  stage makes the same pass with ties taken by net id, and three runs rebuilt the release placement,
+  chains and tree bit for bit (runs/top_rebuild.rst). `make top-checksums` writes the checksums that two
+  builds are compared by, and the GDS carries no dates. The ECO and Vt stages pick their reference
+  registers on extracted wires, as sign-off does, and the ECO stage stops on any router marker and keeps
+  its database. `make handoff` refuses a checkout with uncommitted changes, so its manifest
+  names the commit that holds `runs/signoff.csv`.
 
 ## Targets and results
 
@@ -99,32 +133,28 @@ The RTL is frozen at commit bc0cd3c. Closed:
   The other three rest on two rules of the chain ports, which are proved for the sequencer and for each
   tile. The step from the tiles to the top is an argument on the top's wiring, not a machine proof, and
   the sign-off command still counts the four as survivors.
-- the ECO stage stops when its route leaves a router marker. The build of 23e2cf0 would have stopped on its
-  52 markers, and the release build's route left none (runs/top_rebuild.rst).
+- the demonstration miters of mutants 25, 94 and 104 rose again with the committed script
+  (mutant-proofs-demonstration-2)
 
 Open or weak:
 
-- **Two full rebuilds of one commit have not been compared.** `optimize_mirroring` flipped
-  `row_occupancy[5]` in one build of the release flow and not in another, because it takes nets of equal
-  length in the order of their addresses in memory. The placement stage now makes the same pass with ties
-  taken by net id. It rebuilt the release build's placement, and the scan and tree stages then rebuilt its
-  chains and tree, each bit for bit (runs/top_rebuild.rst). The routing stages were not rerun.
-  `make top-checksums` writes the checksums that two builds are compared by.
-- The ECO and Vt stages now read the constraints after the SPEF, so that their reference registers are
-  picked on extracted wires as at sign-off. On the release build's ECO database the Vt stage then swaps no
-  cell, where it swapped six, and reads +8.6 ps of setup at SS. The ECO stage has not run since this change,
-  and its repairs will differ, so the release figures in this file hold for the release database only.
+- **Release 1.1 has not been cut.** No clean-checkout `make -k signoff` of the changes above has run, and
+  the second build of the top that would show two identical databases through the ECO and GDS has not run.
+- **No top with these changes has reached sign-off.** Rebuilt with the pin limits, the north strip and the
+  timed scan-enable tree, the top met setup after detailed routing (+2.2 ps at SS, hold -14.1 ps at FF
+  for the ECO to repair), but the ECO's route stalled twice at 261 router markers above and below the
+  banks and in the west strip, and the stage stopped on them (top-eco-7, top-eco-8, runs/tile_pins.rst).
+  The north strip was taken from the bank strip, which moved the banks and south tiles 1.152 um down, and
+  that is the first suspect. So the effect of the changes on the top's timing and electrical checks is not
+  known, and the release 1.1 run needs an ECO that ends without a marker.
 - The tile tree's mean insertion delay is 188 ps at SS, 8 ps over its 180 ps share of the 595 ps target.
   The target across both levels is met (558.0 ps).
-- The flow's own timing of the top reads slews up to 1.6 ns at tile input pins (scan enables, scan inputs
-  and the north tiles' tied-off feedthrough inputs), where sign-off's flat run finds no judged pin over
-  304.0 ps. The pins have no limit in the tile's view, so the flow repairs nothing there. Not investigated.
 - `make mutant-proofs-demonstration` fails: the miter of mutant 28 with free inputs, which must rise, was
-  left undecided by `dprove` (706 s) and by a 100-frame `bmc3` run by hand (17 frames in 1,500 s). The other three
-  miters, a bench-caught mutant among them, rose as they must, but in a run made before the proofs' last
-  change to the start state, which only frees more start values. They were not run again (runs/mutant_proofs.rst).
-- The hand-off manifest names the commit as a2ba291-dirty, because `signoff --record` had rewritten
-  `runs/signoff.csv` in the checkout before `make handoff` ran.
+  left undecided by `dprove` (706 s) and by a 100-frame `bmc3` run by hand (17 frames in 1,500 s). The
+  other three rise (mutant-proofs-demonstration-2, runs/mutant_proofs.rst).
+- Read with the tile's early views beside its late ones, the top's worst hold at FF is 0.059 ps, on a
+  path that starts and ends at no port (handoff-sdc-1). Sign-off reads the late views only. The path was
+  not traced.
 
 ## Tools
 
@@ -141,8 +171,8 @@ Open or weak:
 CI runs it through `.ci/run`. It checks the bench cases against the model, runs the model's self-test, the
 four-state run, and the testbench with coverage and mutants through `signoff`, takes the tile through
 placement with `signoff --early` and its floorplan check, and runs `signoff --early` on the synthesised top.
-Its steps run side by side (`make -j 4`). It took 14 and 16 minutes on clean clones at 59d7546 and
-472a3cb, with layout runs beside it.
+Its steps run side by side (`make -j 4`). It took 14, 16 and 16 minutes on clean clones at 59d7546,
+472a3cb and 82d5b7a, with layout runs beside it.
 
 `make -j 2 mutant-proofs` proves that the top's four mutant survivors change nothing the top reads. It takes
 about 16 minutes on two threads, so it stays out of CI, and `make mutant-proofs-demonstration` runs the

@@ -81,3 +81,4 @@ area in um2. Records are in the .rst files named in the last column.
 | top-cts-11 | qra_top | bd35bcf's scripts | clock tree | +9.3 | 0 | +15.0 | | | 28,232 | 3,737 | tile_pins.rst |
 | top-route-7 | qra_top | bd35bcf's scripts | detailed route, extracted (global route: -57.0, -147, hold -0.2) | +2.2 | 0 | -14.1 | 0 | 19 pins over their slew limit | 28,985 | 3,806 | tile_pins.rst |
 | top-eco-7 | qra_top | 97c90dd's ECO script | ECO, stopped on 261 router markers | | | | | 261 router markers | | | tile_pins.rst |
+| top-eco-8 | qra_top | 97c90dd's ECO script with two more rounds of six router passes | ECO, stopped: 261 router markers from the fifth pass on, unchanged by the first repair round | | | | | 261 router markers | | | tile_pins.rst |
