@@ -24,9 +24,10 @@ Pins                                   Count   Cause
 ``chain_in_kind`` of tile 0            1
 =====================================  ======  =========================================================
 
-Flat timing of the same databases, with the tile netlists inside, saw the same slews at the tiles' first
-cells, 473 pins over 320 ps in all, the worst 1,676 ps at tile 8's ``scan_en`` input buffer. The shift mode
-with ``scan_en`` free (``make flat-timing`` with the changed constraints, before any layout change) gave:
+A flat session of the same databases at SS in ``func``, with the tile netlists inside, saw the same slews at
+the tiles' first cells, 232 pins over their 320 ps limit, the worst 1,665 ps at tile 8's ``scan_en`` input
+buffer. The shift mode with ``scan_en`` free (``make flat-timing`` with the changed constraints, before any
+layout change) gave:
 
 ::
 
