@@ -248,9 +248,10 @@ The status column says which findings have reached that point, and reads
        rows takes the tie cells beside their pins, and the ECO sizes drivers
        for tile pins too.
      - Sign-off's electrical check on the top, through the new views
-     - open: every tie stood within 5 um of its pin (top-place-10), but the
-       first top built with the fix stopped in the ECO on router markers
-       (top-eco-8) and has not reached sign-off
+     - open: every tie stood within 5 um of its pin (top-place-10 and
+       top-place-11), but the first top built with the fix stopped in the
+       ECO on router markers (top-eco-8), and no top with it has reached
+       sign-off
    * - 22
      - ``scan_en`` was held constant in both modes, so no run timed its tree
        or judged its slew. With it free, the release 1.0 layout read 1,676 ps

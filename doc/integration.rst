@@ -484,6 +484,12 @@ middle channel between the two rows also carries the north tiles' bank buses
 on M5. The east turn from tile 7 to tile 8 is the only hop routed in
 top-level metal, in the 15 um east strip. Each bank has a 1.08 um halo.
 
+From release 1.1 the core reaches the block's north edge, where four rows
+above the north tiles hold the tie cells of their unused feedthrough inputs.
+Cells therefore stand at that edge, with their rails on it, and the chip must
+keep its own cells and wires clear of it as of any cell row. The other three
+edges keep a 1.08 um margin.
+
 Known limits
 ============
 

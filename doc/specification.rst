@@ -746,8 +746,8 @@ Top
 
 The top is a rectangle of 750.156 by 277.290 um, 2.71:1 with the long side
 east-west, as the specification asks. Its sizes add up as follows, with the
-same 1.08 um core margin around the whole. Each size sits on the 0.054 um site
-and 0.27 um row grid.
+same 1.08 um core margin on the west, south and east edges. Each size sits on
+the 0.054 um site and 0.27 um row grid.
 
 .. list-table::
    :header-rows: 1
@@ -762,8 +762,8 @@ and 0.27 um row grid.
        channels of 9.99, east strip 15.012
    * - North-south
      - 277.290 um
-     - margins 2.16, bank strip 69.12, south tiles 97.47, middle channel 9.99,
-       north tiles 97.47, north strip 1.08
+     - south margin 1.08, bank strip 70.2, south tiles 97.47, middle channel
+       9.99, north tiles 97.47, north strip 1.08 (rows up to the north edge)
 
 The tiles sit in two rows of ``TILES/2``. The south row holds tiles 0 to 7 from
 west to east, and the north row holds tiles 8 to 15 from east to west, each
@@ -785,9 +785,11 @@ of the south tile below them.
 
 Nothing lies north of the north tiles, so the top ties their feedthrough
 request inputs (``ft_n_read_*`` and ``ft_n_write_*``) to zero. A strip of four
-rows above the north row holds those tie cells, each beside its pin. Without
-it the nearest rows were in the middle channel, 100 um away, and a tie
-reached its pin through 100 um of wire with up to 510 ps of slew.
+rows above the north row holds those tie cells, each beside its pin. The
+strip takes the place of the core margin on that edge, so the core reaches the
+die's north edge there and nothing else moves. Without it the nearest rows were
+in the middle channel, 100 um away, and a tie reached its pin through 100 um of
+wire with up to 510 ps of slew.
 
 The west strip holds the AHB-Lite slave, the synchronisers, the ingress and
 the sequencer. Tile 0's west edge is driven by the sequencer's launch

@@ -20,13 +20,13 @@ set columns [expr {$tiles / 2}]
 
 # Outline
 set die_width [expr {2 * $margin + $west_strip + $columns * $tile_width + ($columns - 1) * $channel + $east_strip}]
-set die_height [expr {2 * $margin + $south_strip + 2 * $tile_height + $channel + $north_strip}]
+set die_height [expr {2 * $margin + $south_strip + 2 * $tile_height + $channel}]
 puts [format "floorplan: %d tiles of %.3f x %.3f um, die %.3f x %.3f um, aspect %.2f" \
   $tiles $tile_width $tile_height $die_width $die_height [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin + $north_strip}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 write_db $top_dir/2_1_floorplan.odb

@@ -11,8 +11,9 @@ set_thread_count 8
 set margin 1.08
 set west_strip 40.014
 set east_strip 15.012
-set south_strip 69.12
-# Four rows above the north tiles take the tie cells of their unused feedthrough inputs.
+set south_strip 70.2
+# The core reaches the die's north edge, so that four rows above the north tiles take the tie cells of their
+# unused feedthrough inputs.
 set north_strip 1.08
 set channel 9.99
 set bank_gap 11.988

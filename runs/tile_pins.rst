@@ -48,10 +48,11 @@ Fix
   there (242.2 ps at ``ft_s_read_data[13]`` to 320 ps at SS), and an output its last cell's capacitance limit
   less the tile's own wire and loads (92.2 or 184 fF at SS). The early views are copies of these and keep
   the limits.
-* The floorplan takes 1.08 um from the bank strip for a north strip of four rows above the north tiles.
-  ``cut_rows`` removes rows within 2 um of a tile, so the strip's rows are laid again across the whole top
-  after it, and the row pieces that the halo left in the channels, with no strap to feed them, are removed.
-  The placement stage stops if any tie cell stands more than 5 um from the tile pin it ties.
+* A north strip of four rows above the north tiles takes their tie cells. ``cut_rows`` removes rows within
+  2 um of a tile, so the strip's rows are laid again across the whole top after it, and the row pieces that
+  the halo left in the channels, with no strap to feed them, are removed. The placement stage stops if any
+  tie cell stands more than 5 um from the tile pin it ties. The first build took the strip's 1.08 um from
+  the bank strip; the flow now takes it from the core margin on the north edge (below).
 * The ECO's driver sizing on extracted wires judges tile pins against the view's limits (bank pins, which
   have none, stay out).
 * The shift mode leaves ``scan_en`` free at both levels with a written budget: 2.0 ns at the top's port, a
@@ -98,12 +99,31 @@ rounds were taken out again. The stage now keeps its routed
 database (``6_eco_failed.odb``) when it stops on markers, so that they can be looked at where the router left
 them. Release 1.0's ECO route cleared 330 markers in four passes (top-eco-6).
 
+North strip from the core margin
+--------------------------------
+
+The markers lie above and below the banks and in the west strip. In the first build the north strip was taken
+from the bank strip, so the banks and the south tiles stood 1.152 um lower than in release 1.0, and the bank
+grid and the rows met at new offsets there. That is the first suspect, not yet checked. The flow now takes
+the strip from the core margin on the north edge instead: the core reaches the die's north edge, and every
+tile and bank stands where it stood in release 1.0 (the 32 macro origins of top-place-11 equal those of
+top-vt-7). Its placement (top-place-11) passed the grid check, found every one of the 994 tied pins within
+5 um of its tie cell, and read better than both earlier placements:
+
+=====================  ============  ============  =============
+Placement, SS          release 1.0   first build   north margin
+=====================  ============  ============  =============
+WNS / TNS (ps)         -10.3 / -528  -64.6 / -4771 -6.3 / -6.3
+Slew misses repaired   35            58            53
+=====================  ============  ============  =============
+
+Its tree stage read +20.4 ps of setup and +14.8 ps of hold, as release 1.0's (+20.7, +14.8), and its global
+route -78.1 ps (TNS -5158) with hold -5.6 ps and no overflow, against release 1.0's -89.2 (TNS -1599) and
++11.6 (top-cts-12, top-groute-1 in runs/README.md).
+
 Left open
 ---------
 
-The markers lie above and below the banks and in the west strip. The north strip was taken from the bank
-strip, so the banks and the south tiles stand 1.152 um lower than in release 1.0, and the bank grid and the
-rows meet at new offsets there. That is the first suspect, not yet checked. Taking the north strip from the
-top margin instead would leave the south half of the floorplan exactly as in release 1.0. No database with
-these changes has reached sign-off, so their effect on setup, hold and the electrical check of the top is
-not known, and the release 1.1 run needs a top whose ECO ends without a marker.
+No database with these changes has reached sign-off, so their effect on setup, hold and the electrical check of
+the top is not known, and whether the ECO of the north-margin floorplan ends without a marker is not known
+either. The release 1.1 run needs a top whose ECO ends without one.

@@ -21,8 +21,9 @@ those of a2ba291 unless a row says otherwise.
 Release 1.1 is in preparation. Its changes to the views, constraints and flow have landed (below), and each
 was shown by a run on the release 1.0 databases or on a new build of the top, but the run from a clean
 checkout that will cut it, with its second build of the top for repeatability, has not been made. At the
-present commit `make -k signoff` does not complete: the first top built with these changes stopped in its
-ECO stage on 261 router markers (top-eco-8, see Status). Release 1.0 stays the reference.
+present commit `make -k signoff` has not been run: the first top built with these changes stopped in its
+ECO stage on 261 router markers (top-eco-8), and the floorplan has changed since (see Status). Release 1.0
+stays the reference.
 
 ## Changes since release 1.0
 
@@ -144,9 +145,12 @@ Open or weak:
   timed scan-enable tree, the top met setup after detailed routing (+2.2 ps at SS, hold -14.1 ps at FF
   for the ECO to repair), but the ECO's route stalled twice at 261 router markers above and below the
   banks and in the west strip, and the stage stopped on them (top-eco-7, top-eco-8, runs/tile_pins.rst).
-  The north strip was taken from the bank strip, which moved the banks and south tiles 1.152 um down, and
-  that is the first suspect. So the effect of the changes on the top's timing and electrical checks is not
-  known, and the release 1.1 run needs an ECO that ends without a marker.
+  That build took the north strip from the bank strip, which moved the banks and south tiles 1.152 um
+  down, and that is the first suspect. The flow now takes the strip from the core margin on the north edge,
+  so every tile and bank stands where release 1.0 had it. Its placement (top-place-11) read -6.3 ps at SS
+  with every tie beside its pin, and its global route -78.1 ps with no overflow (top-groute-1), but its detailed routing and ECO have not run. So the
+  effect of the changes on the top's timing and electrical checks is not known, and the release 1.1 run
+  needs an ECO that ends without a marker.
 - The tile tree's mean insertion delay is 188 ps at SS, 8 ps over its 180 ps share of the 595 ps target.
   The target across both levels is met (558.0 ps).
 - `make mutant-proofs-demonstration` fails: the miter of mutant 28 with free inputs, which must rise, was

@@ -82,3 +82,6 @@ area in um2. Records are in the .rst files named in the last column.
 | top-route-7 | qra_top | bd35bcf's scripts | detailed route, extracted (global route: -57.0, -147, hold -0.2) | +2.2 | 0 | -14.1 | 0 | 19 pins over their slew limit | 28,985 | 3,806 | tile_pins.rst |
 | top-eco-7 | qra_top | 97c90dd's ECO script | ECO, stopped on 261 router markers | | | | | 261 router markers | | | tile_pins.rst |
 | top-eco-8 | qra_top | 97c90dd's ECO script with two more rounds of six router passes | ECO, stopped: 261 router markers from the fifth pass on, unchanged by the first repair round | | | | | 261 router markers | | | tile_pins.rst |
+| top-place-11 | qra_top | 5fa539b with the north strip from the core margin (the floorplan committed after it) | placement, every tie within 5 um of its tile pin, macros where release 1.0 had them | -6.3 | -6.3 | | | | | | tile_pins.rst |
+| top-cts-12 | qra_top | north strip from the core margin (as top-place-11) | clock tree | +20.4 | 0 | +14.8 | | | 28,303 | | tile_pins.rst |
+| top-groute-1 | qra_top | north strip from the core margin (as top-place-11) | global route | -78.1 | -5158 | -5.6 | 0 | | 28,934 | 3,799 | tile_pins.rst |
