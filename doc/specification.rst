@@ -804,7 +804,7 @@ pitch, which gives 90 VDD and 70 VSS sites over the outline. They are given to
 sign-off as sources on the M9 straps under each bump.
 
 Below the mesh, M5 straps at a 5.4 um pitch feed the cell rails, and M6 and M7
-straps join them to M8. Three places get a different grid.
+straps join them to M8. Four places get a different grid.
 
 * The channels between the tiles of a row carry only the hops. They hold no
   cell rows, so no rail and no via stack from M5 stands in them, and the hops
@@ -816,6 +816,13 @@ straps join them to M8. Three places get a different grid.
   0.288 um pitch. No M5 strap stands over that 33 um span of each column,
   because a strap on those tracks shorted to the crossing wires. The straps on
   either side feed the channel's few cells.
+* In the north strip, no M5 strap stands over the same 33 um span of the
+  north tiles' north-edge ``ft_n_*`` pins. The router leaves each of these M5
+  pins upwards and turns onto the first free M4 track above the tile, and a
+  strap piece on or beside the pin's track, ending at the strip's first rail
+  0.16 um above the tile, took the turn's via as a short (20 markers that
+  detailed routing did not clear, top-route-8). The strip's tie cells and taps
+  take their supply through the rails from the straps between the spans.
 * Sign-off takes each bank at 8.9 mW, its Liberty power of 5.9 mW with the
   specification's 3 mW added, and that current enters through the M4 strips
   of the bank's supply pins. A bank

@@ -82,6 +82,20 @@ foreach inst [$block getInsts] {
 set m6 [[ord::get_db_tech] findLayer M6]
 set keepouts [lmap span [dict values $tile_rows] { odb::dbObstruction_create $block $m6 {*}$span }]
 
+# Spans of x (lists of two) merged where less than room lies between them
+proc merge_spans {spans room} {
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span x1 x2
+    if {[llength $merged] && $x1 - [lindex $merged end 1] < $room} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $x2)}]
+    } else {
+      lappend merged [list $x1 $x2]
+    }
+  }
+  return $merged
+}
+
 # Keep M5 straps off the pin tracks in the middle channel. There the south tiles' north-edge feedthrough pins
 # face the north tiles' south-edge pins on M5, and a strap on or beside their tracks blocks the straight
 # crossing (the router left shorts to VSS at the channel's bottom edge). Straps stay in the channel beside
@@ -114,21 +128,43 @@ foreach inst [$block getInsts] {
     lappend spans [list [expr {$centre - $pin_keep}] [expr {$centre + $pin_keep}]]
   }
 }
-set merged {}
-foreach span [lsort -integer -index 0 $spans] {
-  lassign $span x1 x2
-  if {[llength $merged] && $x1 - [lindex $merged end 1] < $strap_room} {
-    lset merged end 1 [expr {max([lindex $merged end 1], $x2)}]
-  } else {
-    lappend merged [list $x1 $x2]
-  }
-}
+set merged [merge_spans $spans $strap_room]
 foreach span $merged {
   lassign $span x1 x2
   lappend keepouts [odb::dbObstruction_create $block $m5 $x1 $south_top $x2 $north_bottom]
   puts [format "grid: no M5 strap in the middle channel from x %.3f to %.3f um" [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}]]
 }
 puts [format "grid: %d M5 keep-outs over %d pins in the middle channel" [llength $merged] [llength $spans]]
+
+# Keep M5 straps off the north tiles' north-edge pins in the north strip. The router leaves each of these M5
+# pins upwards on M5 and turns onto the first free M4 track above the tile; a strap piece on or beside the pin's
+# track, ending at the strip's first rail 0.16 um above the tile, took that via's enclosure as a short, and one
+# over the track pushed the turn onto the track beside the tile's edge (20 markers that detailed routing did
+# not clear, top-route-8). The strip's rows hold only tie cells and taps, which the followpins feed from the
+# straps left between the pin groups and in the side strips.
+set north_top [lindex [dict get $tile_rows $north_bottom] 3]
+set core_top [[$block getCoreArea] yMax]
+set north_spans {}
+set north_pins 0
+if {$core_top > $north_top} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "qra_tile" || [[$inst getBBox] yMin] != $north_bottom} continue
+    foreach iterm [$inst getITerms] {
+      set box [$iterm getBBox]
+      if {[$box yMax] != $north_top} continue
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend north_spans [list [expr {$centre - $pin_keep}] [expr {$centre + $pin_keep}]]
+      incr north_pins
+    }
+  }
+}
+set merged [merge_spans $north_spans $strap_room]
+foreach span $merged {
+  lassign $span x1 x2
+  lappend keepouts [odb::dbObstruction_create $block $m5 $x1 $north_top $x2 $core_top]
+  puts [format "grid: no M5 strap in the north strip from x %.3f to %.3f um" [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}]]
+}
+puts [format "grid: %d M5 keep-outs over %d pins in the north strip" [llength $merged] $north_pins]
 
 # No M5 strap in the channels between the tiles of a row either: they hold no rows to feed, and the hops cross
 # them on M4 and M6.

@@ -121,9 +121,32 @@ Its tree stage read +20.4 ps of setup and +14.8 ps of hold, as release 1.0's (+2
 route -78.1 ps (TNS -5158) with hold -5.6 ps and no overflow, against release 1.0's -89.2 (TNS -1599) and
 +11.6 (top-cts-12, top-groute-1 in runs/README.md).
 
+Detailed route of the north-margin floorplan
+--------------------------------------------
+
+The same database went on through detailed routing (top-route-8, 46 minutes, peak 19.0 GiB): setup -39.8 ps at SS
+(TNS -3,131), hold +1.0 ps at FF, 660,425 um of wire. The router went 9,736, 1,314, 872, 40, 22 and 22
+markers over its passes and ended at 20, where release 1.0's route ended at none. All 20 lie at y 276.03 to
+276.32 um, the first 0.3 um of the north strip above the north tiles: 13 M5 shorts and 5 M5 end-of-line
+keep-outs against the VDD net, and one M3 and one M4 spacing marker against tile 13's edge. Each is on the
+net from a tie cell to a north tile's ``ft_n_*`` pin. Read on the routed database (``net12705``, tile 9's
+``ft_n_write_address[4]``): the pin is on M5 at x 584.688 to 584.712 um and ends at the tile's edge, y
+276.030; the router leaves it upwards on M5 to the first M4 track above the tile, y 276.156, and drops to
+the tie cell there. A VDD M5 strap piece of the core grid stands right beside that track, x 584.712 to
+584.832, from the strip's first VDD rail (y 276.187) to the die's edge, and the M5 enclosure of the turn's
+via touches its corner. Where a VSS strap stood over the pin's own track (tile 13's ``ft_n_write_half``),
+the router turned on the M4 track at y 276.060 instead, beside the tile's edge, and broke its spacing. The
+grid had 99 M5 strap pieces in the strip over the north tiles' pin spans.
+
+The grid now keeps M5 straps off the north tiles' north-edge pins in the strip, as it already did for the
+same pins' partners in the middle channel: a keep-out 0.35 um either side of each pin, merged where less than
+0.6 um stays between them, from the tile's edge to the core's. That leaves 8 spans of 33 um, one per north
+tile, with no strap piece over them, and 89 VDD and 90 VSS pieces elsewhere in the strip; the bump sources
+are unchanged. The ECO of top-route-8 was stopped, since it starts from these markers.
+
 Left open
 ---------
 
 No database with these changes has reached sign-off, so their effect on setup, hold and the electrical check of
-the top is not known, and whether the ECO of the north-margin floorplan ends without a marker is not known
-either. The release 1.1 run needs a top whose ECO ends without one.
+the top is not known, and whether detailed routing ends without a marker once the strip's pin spans are free of
+straps is not known either. The release 1.1 run needs a top whose ECO ends without one.

@@ -85,3 +85,4 @@ area in um2. Records are in the .rst files named in the last column.
 | top-place-11 | qra_top | 5fa539b with the north strip from the core margin (the floorplan committed after it) | placement, every tie within 5 um of its tile pin, macros where release 1.0 had them | -6.3 | -6.3 | | | | | | tile_pins.rst |
 | top-cts-12 | qra_top | north strip from the core margin (as top-place-11) | clock tree | +20.4 | 0 | +14.8 | | | 28,303 | | tile_pins.rst |
 | top-groute-1 | qra_top | north strip from the core margin (as top-place-11) | global route | -78.1 | -5158 | -5.6 | 0 | | 28,934 | 3,799 | tile_pins.rst |
+| top-route-8 | qra_top | north strip from the core margin (as top-place-11), 7a69273's flow | detailed route, extracted: 20 router markers left in the north strip (M5 straps beside the north tiles' pins) | -39.8 | -3131 | +1.0 | 0 | 20 router markers | 28,934 | 3,799 | tile_pins.rst |
