@@ -37,8 +37,8 @@ stays the reference.
   on inputs, 242 to 320 ps at SS, and `max_capacitance` on outputs). Sign-off times the top through these
   views, and without limits nothing judged a top net at a tile pin: on release 1.0 the flow read 1,664 ps
   at the north tiles' `scan_en` pins, 605 ps at `scan_in` pins and 510 ps at the tied `ft_n_*` inputs. A
-  north strip of four rows now holds those tie cells beside their pins, and the ECO sizes drivers for tile
-  pins too (runs/tile_pins.rst).
+  north strip of four rows now holds those tie cells beside their pins, with no M5 strap over the north
+  tiles' pin spans, and the ECO sizes drivers for tile pins too (runs/tile_pins.rst).
 - **A timed scan-enable tree.** The shift mode leaves `scan_en` free at both levels, with 2.0 ns at the
   top's port and 2.5 ns at the tile's, so sign-off times its tree to every SE pin and clock-gate test pin
   and judges its slew. `make flat-timing` in `shift` reports the tree by pin group across both levels. On
