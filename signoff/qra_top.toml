@@ -62,8 +62,8 @@ reason = "request and acknowledge of the register handshake, and both reset flag
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.meta_q"]
-modes = ["func"]
-reason = "the asynchronous core reset enters through its two-flop synchroniser only"
+modes = ["func", "shift"]
+reason = "the asynchronous core reset enters through its two-flop synchroniser only; the shift mode leaves scan_en free, so the synchroniser's functional input is searched there too"
 
 [[crossing]]
 scheme = "qualified"
