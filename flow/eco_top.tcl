@@ -246,6 +246,35 @@ if {[catch {repair_design -slew_margin 5 -cap_margin 5} message]} {
     read_spef -corner $corner $top_dir/5_3_route.spef
   }
 }
+# Wide nets keep their routes
+# A cell that the repairs change loses the wires of all its nets below, and a net of many pins routed again from
+# nothing need not come back as the route stage left it. On the build of 24b1c5c the setup repair upsized one of
+# the 117 loads of net9919 (the ingress's row-load enable), the whole net was routed anew, and 45 of its pins went
+# from under 304 ps on the route's wires to up to 352 ps at FF, which sign-off failed. So a cell on a signal net
+# of more than 64 pins (24 nets and about 1,800 pins on that build) that the setup or hold repair gives another
+# size or kind of cell gets back the master it had before them; a change of Vt flavour alone stays, since it
+# keeps the wires (below). The cells cannot be marked untouchable instead: this resizer then stops with ODB-0370
+# or ODB-0373 in its pin swaps and buffering. A net that the repairs buffer is routed again, and the electrical
+# stop after the route judges it.
+proc flavourless {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+set wide_net_pins 64
+set wide_cells {}
+set wide_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[llength [$net getITerms]] <= $wide_net_pins} continue
+  incr wide_nets
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      dict set wide_cells [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+}
+
 # Margins of 5 ps each. Hold at FF read the same here as at sign-off on the second layout pass (+6.9 ps), and
 # the Vt swap after this stage takes setup the rest of the way, with the reference-register offset added.
 if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal} message]} {
@@ -261,6 +290,22 @@ if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_re
   }
 }
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+set reverted 0
+dict for {name old} $wide_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set new [[$inst getMaster] getName]
+  if {[flavourless $old] eq [flavourless $new]} continue
+  replace_cell $name $old
+  incr reverted
+}
+if {$reverted} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $top_dir/5_3_route.spef
+  }
+}
+puts "eco: $wide_nets nets of more than $wide_net_pins pins; $reverted of their [dict size $wide_cells] cells given\
+  their own masters back after the repairs"
 
 # Drivers sized on extracted wires
 # repair_design judges a net on estimated wires and can pass a driver whose routed wire is longer: on the fifth
@@ -393,11 +438,16 @@ check_placement -verbose
 # Nets on a new, resized or moved cell lose their wires and are routed again, and so do the signal nets of
 # the cells beside them in the row: a new cell can cover the access point that a neighbour's pin was routed
 # to, and the router then stops with DRT-1231 on a net that nothing else touched.
+# A cell that only changed its Vt flavour in place keeps its wires, as in the Vt stage: the kit draws the three
+# flavours of a cell alike but for the implant.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master x y
+    if {[list $x $y] eq [$inst getLocation] &&
+        [flavourless $master] eq [flavourless [[$inst getMaster] getName]]} continue
+  }
   lappend changed $inst
 }
 set rows {}
@@ -527,3 +577,8 @@ check_placement -verbose
 write_db $top_dir/6_eco.odb
 check_scan_chains
 write_routed_reports 6_eco 6_eco
+
+# Slew and capacitance on the ECO's own wires
+# No later stage routes, so a pin over its limit here stops the flow, as a router marker does, and the database
+# is kept as 6_eco_failed.odb.
+stop_on_electrical $top_dir/6_eco_electrical.rpt $top_dir/6_eco.odb $top_dir/6_eco_failed.odb

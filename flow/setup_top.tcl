@@ -268,6 +268,26 @@ proc write_routed_reports {spef_name stage} {
   reference_offsets
 }
 
+# Electrical stop
+# A routed stage's report of slew, capacitance and fanout misses on its extracted wires (report_check_types
+# -violators, each cell pin at its Liberty limit and each tile pin at its view's) must list none. Otherwise the
+# stage's database is renamed, so that make does not take it as done, and the stage stops. A missing report
+# stops it too; an empty one lists no miss.
+proc stop_on_electrical {report database failed} {
+  if {![file exists $report]} {
+    error "no electrical report $report"
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set misses [regexp -all -line {\(VIOLATED\)$} $text]
+  if {$misses} {
+    file rename -force $database $failed
+    error "[file tail $report] lists $misses pins over their slew, capacitance or fanout limit (database in\
+      [file tail $failed])"
+  }
+}
+
 # Straight crossings
 # A net that joins two facing tile pins across a channel keeps its one straight segment: the resizer may not
 # buffer or resize it. The bank inputs' hold buffers then go on the strip side of the south tiles'

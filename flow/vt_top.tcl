@@ -35,8 +35,11 @@ write_top_summary $top_dir/7_vt_before.rpt
 puts [exec cat $top_dir/7_vt_before.rpt]
 
 # Setup margin in ps: paths under it are swapped. Sign-off reads input paths worse by the reference-register
-# offset at SS (15.4 ps on the second layout pass), and 5 ps covers what is left between the two timers.
-set setup_margin [expr {5.0 + max(0.0, [dict get [reference_offsets] slow])}]
+# offset at SS (15.4 ps on the second layout pass), and 5 ps covers what is left between the two timers. The
+# flat run across both levels counts the port budgets from the mean arrival of every register, the tiles' among
+# them, and read input paths 5.5 ps worse than sign-off on release 1.0 and 12.3 ps worse on the build of
+# 24b1c5c (-10.5 against +1.8 ps at SS), so 15 ps more go on top.
+set setup_margin [expr {20.0 + max(0.0, [dict get [reference_offsets] slow])}]
 puts [format "vt: setup margin %.1f ps" $setup_margin]
 # Hold floor in ps at FF: a swap that takes an endpoint's hold slack below it is undone.
 set hold_floor 5.0
@@ -136,3 +139,8 @@ write_def $top_dir/final.def
 write_verilog $top_dir/final.v
 check_scan_chains
 write_routed_reports final 7_vt
+# A swap changes the input capacitance of its cell, so the limits are judged again on the final wires.
+if {[catch {stop_on_electrical $top_dir/7_vt_electrical.rpt $top_dir/final.odb $top_dir/final_failed.odb} message]} {
+  file delete $top_dir/final.def
+  error $message
+}
