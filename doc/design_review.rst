@@ -236,7 +236,8 @@ The status column says which findings have reached that point, and reads
        corner's arrival folded in. The project's own SDCs keep their form.
      - ``make handoff-sdc-check``, and its demonstration with a wrong budget
      - closed on the release 1.0 databases: 8 of 8 within 0.002 ps, and
-       the demonstration fails (handoff-sdc-1); not yet run on release 1.1
+       the demonstration fails (handoff-sdc-1); not yet run on a release
+       1.1 build, since the first one (24b1c5c) did not pass sign-off
    * - 21
      - The tile's views gave no pin a slew or capacitance limit, and sign-off
        times the top through them, so no run judged a top net at a tile pin.
@@ -248,10 +249,10 @@ The status column says which findings have reached that point, and reads
        rows takes the tie cells beside their pins, and the ECO sizes drivers
        for tile pins too.
      - Sign-off's electrical check on the top, through the new views
-     - open: every tie stood within 5 um of its pin (top-place-10 and
-       top-place-11), but the first top built with the fix stopped in the
-       ECO on router markers (top-eco-8), and no top with it has reached
-       sign-off
+     - open: the build of 24b1c5c reached sign-off with every tie within
+       5 um of its pin and no router marker, and its electrical check
+       failed on 45 pins of one wide net that the ECO had routed anew, none
+       of them a tile pin (top-signoff-12)
    * - 22
      - ``scan_en`` was held constant in both modes, so no run timed its tree
        or judged its slew. With it free, the release 1.0 layout read 1,676 ps
@@ -263,9 +264,12 @@ The status column says which findings have reached that point, and reads
        hold. Flat timing in ``shift`` reports the tree by pin group.
      - Sign-off's ``shift`` mode at both levels and ``make flat-timing`` in
        ``shift``
-     - open: the tile's shift mode passes sign-off's timing checks with
-       ``scan_en`` free (tile-signoff-12); the top has not reached sign-off
-       (top-eco-8)
+     - open: on the build of 24b1c5c both levels' shift modes met timing
+       with ``scan_en`` free, the tile's sign-off passed (tile-signoff-13),
+       and flat across both levels every SE pin and clock-gate test pin
+       settled with at most 262.0 ps of slew; the top's sign-off failed on
+       the reset crossing that the free ``scan_en`` shows, whose listing is
+       fixed, and on slew elsewhere (top-signoff-12)
    * - 23
      - Two builds of one commit placed ``row_occupancy[5]`` R0 and MY, and
        every later stage differed, because ``optimize_mirroring`` took nets of
@@ -275,7 +279,8 @@ The status column says which findings have reached that point, and reads
      - Three placements that rebuilt the release placement, chains and tree
        bit for bit (runs/top_rebuild.rst), and two full builds compared by
        ``make top-checksums``
-     - open: the two full builds have not run
+     - open: the build of 24b1c5c ran from a clean checkout
+       (runs/release_1_1.rst); the second build of one commit has not run
 
 The design review of the plan also checked and found sound the pass counts and
 the order argument for bit exactness, the bank addressing of 16 slots by 8

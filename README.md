@@ -18,12 +18,14 @@ project check passed after it. `signoff run --release` then passed at both level
 28 checks; top-signoff-11, 30 checks). The run is recorded in runs/release.rst. The figures below stay
 those of a2ba291 unless a row says otherwise.
 
-Release 1.1 is in preparation. Its changes to the views, constraints and flow have landed (below), and each
-was shown by a run on the release 1.0 databases or on a new build of the top, but the run from a clean
-checkout that will cut it, with its second build of the top for repeatability, has not been made. At the
-present commit `make -k signoff` has not been run: the first top built with these changes stopped in its
-ECO stage on 261 router markers (top-eco-8), and the floorplan has changed since (see Status). Release 1.0
-stays the reference.
+Release 1.1 is in preparation and has not been cut. Its first build from a clean checkout, of 24b1c5c
+(runs/release_1_1.rst), built both levels to GDS with the changes below. The tile passed sign-off and its
+release bars with the figures of release 1.0. The top's sign-off failed on two checks (top-signoff-12): a
+crossing that the shift mode now shows (its listing is fixed in 377cfdd) and slew on 45 pins of one wide net
+that the ECO had routed anew (up to 351.9 ps at FF against 320 ps). Two of the project's checks failed as
+well: flat timing at SS (-10.5 ps on the same input path that sign-off reads at +1.8 ps) and the east turn's
+straight-crossing rule (206 of 556 nets buffered). The flow changes that followed are described under
+Status. Release 1.0 stays the reference.
 
 ## Changes since release 1.0
 
@@ -44,7 +46,9 @@ stays the reference.
   and judges its slew. `make flat-timing` in `shift` reports the tree by pin group across both levels. On
   release 1.0 that tree read 1,676 ps at tile 8's `scan_en` buffer and missed hold by 5.3 ps at FF, and
   the flow now repairs its hold. The tile's own shift mode passes sign-off's timing with it
-  (tile-signoff-12, whose `record` check fails only on the endpoint and exception counts that moved).
+  (tile-signoff-12, whose `record` check fails only on the endpoint and exception counts that moved). On the
+  build of 24b1c5c, flat across both levels, every SE pin and clock-gate test pin settled with at least
+  5.6 ns of setup slack and at most 262.0 ps of slew at SS and FF (runs/release_1_1.rst).
 - **A repeatable top build.** `optimize_mirroring` took nets of equal length in the order of their
   addresses in memory, so `row_occupancy[5]` came out R0 in one build and MY in another. The placement
   stage makes the same pass with ties taken by net id, and three runs rebuilt the release placement,
@@ -53,6 +57,11 @@ stays the reference.
   registers on extracted wires, as sign-off does, and the ECO stage stops on any router marker and keeps
   its database. `make handoff` refuses a checkout with uncommitted changes, so its manifest
   names the commit that holds `runs/signoff.csv`.
+- **An ECO that keeps wide nets and judges its own wires.** A cell on a net of more than 64 pins that the
+  ECO's setup or hold repair resizes gets its master back, so the net keeps the route stage's tree; a cell
+  that only changed its Vt flavour keeps its wires; the ECO and Vt stages stop on any slew, capacitance or
+  fanout miss on their own extracted wires; and the Vt stage swaps every path under 20 ps of setup plus
+  the reference-register offset, for the flat run's later reference (runs/release_1_1.rst).
 
 ## Targets and results
 
@@ -139,18 +148,32 @@ The RTL is frozen at commit bc0cd3c. Closed:
 
 Open or weak:
 
-- **Release 1.1 has not been cut.** No clean-checkout `make -k signoff` of the changes above has run, and
-  the second build of the top that would show two identical databases through the ECO and GDS has not run.
-- **No top with these changes has reached sign-off.** Rebuilt with the pin limits, the north strip and the
-  timed scan-enable tree, the top met setup after detailed routing (+2.2 ps at SS, hold -14.1 ps at FF
-  for the ECO to repair), but the ECO's route stalled twice at 261 router markers above and below the
-  banks and in the west strip, and the stage stopped on them (top-eco-7, top-eco-8, runs/tile_pins.rst).
-  That build took the north strip from the bank strip, which moved the banks and south tiles 1.152 um
-  down, and that is the first suspect. The flow now takes the strip from the core margin on the north edge,
-  so every tile and bank stands where release 1.0 had it. Its placement (top-place-11) read -6.3 ps at SS
-  with every tie beside its pin, and its global route -78.1 ps with no overflow (top-groute-1), but its detailed routing and ECO have not run. So the
-  effect of the changes on the top's timing and electrical checks is not known, and the release 1.1 run
-  needs an ECO that ends without a marker.
+- **Release 1.1 has not been cut.** The build of 24b1c5c (runs/release_1_1.rst) is the first from a clean
+  checkout with its changes. Its top failed sign-off (top-signoff-12), so its release bars, `make handoff`,
+  the view check and the hand-off SDC check were not run, and the second build of one commit that would
+  show two identical databases through the ECO and GDS has not run.
+- **Slew on a wide net after the ECO.** The ECO's setup repair upsized one of the 117 loads of `net9919`
+  (the ingress's row-load enable), the net was routed anew, and 45 of its pins reached 351.9 ps at FF
+  against the 320 ps limit; neither the ECO nor the Vt stage judged slew after its last change. The ECO now
+  gives such cells on nets of more than 64 pins their masters back after its repairs, keeps the wires of
+  cells that only changed their Vt flavour, and both stages stop on any electrical miss on their own
+  extracted wires. On this
+  build's route database the changed stages (top-eco-10, top-vt-10) ended with no electrical miss, +17.6 ps
+  of setup at SS and +8.1 ps of hold at FF (`make top-report` +16.9 ps at SS), with 414 cells swapped to
+  SLVT (15.0% of cells). Sign-off's electrical, slack and crossing checks passed on it (top-signoff-13,
+  `--only`): setup +16.9 ps at SS, hold +8.1 ps at FF, worst slew 303.0 ps at SS and 313.0 ps at FF, the
+  latter on a load of `net9919`. Its other checks were not run on it.
+- **Flat timing at SS.** The flat run across both levels read the top's worst input path at -10.5 ps
+  where sign-off reads +1.8 ps, because it counts the port budgets from the mean arrival of every register,
+  the tiles' among them (a gap of 12.3 ps here, 5.5 ps on release 1.0). The Vt stage's setup margin now has
+  15 ps more for it. On the trial database (top-vt-10) the flat run read +5.4 ps at SS, with the flow's own
+  extraction of the top in place of sign-off's. The worst path crosses `net9919`, whose far loads take 143 ps from the
+  buffer, and two hold buffers that the hold repair put on `s_axis_row_tvalid`; a buffer tree for that net
+  would take the cause away.
+- **The east turn's crossing check fails.** 206 of the 556 nets from tile 7 to tile 8 now pass through a
+  buffer that placement put there for tile 8's view slew limits. The specification's hop budget allows
+  wire and buffers; the check takes the turn as one net, as release 1.0 built it. Which of the two is to
+  change is open.
 - The tile tree's mean insertion delay is 188 ps at SS, 8 ps over its 180 ps share of the 595 ps target.
   The target across both levels is met (558.0 ps).
 - `make mutant-proofs-demonstration` fails: the miter of mutant 28 with free inputs, which must rise, was
@@ -176,7 +199,7 @@ CI runs it through `.ci/run`. It checks the bench cases against the model, runs 
 four-state run, and the testbench with coverage and mutants through `signoff`, takes the tile through
 placement with `signoff --early` and its floorplan check, and runs `signoff --early` on the synthesised top.
 Its steps run side by side (`make -j 4`). It took 14, 16 and 16 minutes on clean clones at 59d7546,
-472a3cb and 82d5b7a, with layout runs beside it.
+472a3cb and 82d5b7a, and 19 minutes at 377cfdd, with layout runs beside it.
 
 `make -j 2 mutant-proofs` proves that the top's four mutant survivors change nothing the top reads. It takes
 about 16 minutes on two threads, so it stays out of CI, and `make mutant-proofs-demonstration` runs the

@@ -86,3 +86,17 @@ area in um2. Records are in the .rst files named in the last column.
 | top-cts-12 | qra_top | north strip from the core margin (as top-place-11) | clock tree | +20.4 | 0 | +14.8 | | | 28,303 | | tile_pins.rst |
 | top-groute-1 | qra_top | north strip from the core margin (as top-place-11) | global route | -78.1 | -5158 | -5.6 | 0 | | 28,934 | 3,799 | tile_pins.rst |
 | top-route-8 | qra_top | north strip from the core margin (as top-place-11), 7a69273's flow | detailed route, extracted: 20 router markers left in the north strip (M5 straps beside the north tiles' pins) | -39.8 | -3131 | +1.0 | 0 | 20 router markers | 28,934 | 3,799 | tile_pins.rst |
+| tile-signoff-13 | qra_tile | 24b1c5c, clean checkout, built by `make -k signoff` | `signoff --record`: PASS, 26 checks (`lock` not applicable: the locked limits were not yet in place) | +17.6 `signoff` | 0 | +6.1 `signoff` | 0 | 0 | 28,647 | 4,307 | release_1_1.rst |
+| tile-signoff-14 | qra_tile | 24b1c5c (database of tile-signoff-13) | `signoff --release`: PASS, 28 checks | +17.6 `signoff` | 0 | +6.1 `signoff` | 0 | 0 | 28,647 | 4,307 | release_1_1.rst |
+| top-place-12 | qra_top | 24b1c5c, clean checkout | placement, every tie within 5 um of its tile pin | -6.3 | -6.3 | | | | | | release_1_1.rst |
+| top-cts-13 | qra_top | 24b1c5c, clean checkout | clock tree | +20.4 | 0 | +14.8 | | | 28,303 | 3,741 | release_1_1.rst |
+| top-groute-2 | qra_top | 24b1c5c, clean checkout | global route | -78.1 | -5158 | -5.6 | 0 | | 28,934 | 3,799 | release_1_1.rst |
+| top-route-9 | qra_top | 24b1c5c, clean checkout | detailed route, extracted | -39.8 | -3128 | +1.1 | | 0 router markers | 28,934 | 3,799 | release_1_1.rst |
+| top-eco-9 | qra_top | 24b1c5c, clean checkout | ECO: 45 pins of `net9919` over their slew limit after its route | -19.9 | -595 | +5.8 | | 0 router markers | 28,937 | 3,800 | release_1_1.rst |
+| top-vt-9 | qra_top | 24b1c5c, clean checkout | Vt swap (192 cells), reports, GDS | +1.8 (`make top-report`) | 0 | +7.4 (`make top-report`) | | | 28,937 | 3,800 | release_1_1.rst |
+| top-signoff-12 | qra_top | 24b1c5c (database of top-vt-9) | full `signoff --record`: FAIL, 27 passed; `crossings` (shift) and `electrical` (slew, 45 pins) failed | +1.8 `signoff` | 0 | +7.4 `signoff` | | 0 | 28,937 | 3,800 | release_1_1.rst |
+| own-checks-12 | both | 24b1c5c (databases of tile-signoff-13 and top-signoff-12) | the own checks of `make -k signoff`: flat timing func SS FAIL (-10.5 ps), straight crossings FAIL (east turn 350 of 556), the rest PASS | -10.5 (flat) | | +6.3 (flat, FF) | | | | | release_1_1.rst |
+| top-crossings-1 | qra_top | 377cfdd on top-vt-9's database | `signoff --only crossings`: 8 of 8 | | | | | | | | release_1_1.rst |
+| top-eco-10 | qra_top | 0700426's ECO on top-route-9's database | ECO with wide-net cells given their masters back and the electrical stop | -4.5 | -32 | +5.8 | | 0 router markers, no electrical miss | 28,937 | 3,800 | release_1_1.rst |
+| top-vt-10 | qra_top | 0700426's Vt stage on top-eco-10's database | Vt swap (414 cells) at a 20.5 ps margin, reports, GDS; flat func SS +5.4 ps on the flow's SPEF | +16.9 (`make top-report`) | 0 | +8.1 (`make top-report`) | | no electrical miss | 28,937 | 3,800 | release_1_1.rst |
+| top-signoff-13 | qra_top | 0700426 (database of top-vt-10) | `signoff --only electrical,slack,crossings`: PARTIAL, 3 of 3 pass; worst slew 303.0 ps SS, 313.0 ps FF | +16.9 `signoff` | 0 | +8.1 `signoff` | | | 28,937 | 3,800 | release_1_1.rst |
