@@ -171,7 +171,9 @@ margin of 5 ps over the reference-register offset did not cover it.
 **East turn.** 206 of the 556 nets from tile 7 to tile 8 now pass through a buffer, which the placement
 stage's ``repair_design`` put there (``place10664`` on ``row_out_data[100]``, for example, in
 ``3_place.def``), since tile 8's inputs now carry the view's slew limit and the turn is about 200 um long.
-The check takes the turn as one net from pin to pin, as release 1.0 built it. The specification's hop
+The buffers stand in the east strip (``place10664``, a BUFx3, at x 736.0 um, y 98.0 um, east of tile 7's
+edge at 733.8 um, in ``final.def``). The check takes the turn as one net from pin to pin, as release 1.0
+built it. The specification's hop
 budget allows "only wire and buffers between" (Camaqua-QRA specification, section Budgets, Hops between
 tiles), so whether the check's rule or the buffering is wrong is open.
 
