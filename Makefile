@@ -58,7 +58,8 @@ release:
 	signoff run signoff/qra_top.toml --release --out build/signoff/release-qra_top -j $(THREADS)
 
 own-checks: tile-finish top-gds
-	$(MAKE) -k scan-shift-tile scan-shift-top scan-paths-tile scan-paths-top scan-paths-selftest four-state levels
+	$(MAKE) -k scan-shift-tile scan-shift-top scan-paths-tile scan-paths-top scan-paths-selftest four-state levels \
+		crossings-straight-demonstration
 
 # The checks across the levels read the netlists and parasitics that the sign-off runs write, so they run
 # after both, whatever their verdicts.

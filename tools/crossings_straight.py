@@ -1,4 +1,12 @@
 # Straight channel crossings of the nets between tiles in the routed qra_top
+#
+# A hop across a vertical channel and a bank crossing of the middle channel are one net, drawn as one straight
+# piece on the pins' layer between aligned pins. The east turn, from tile 7's east edge to tile 8's, is routed in
+# top-level metal along the east strip. The specification (Budgets, Hops between tiles) allows only wire and
+# buffers between two tiles, so a connection of the turn may pass through buffers: every cell on the way must
+# be a non-inverting buffer (a BUF or HB master) with one input and one output, every net on the way has one
+# driver and one load and is routed to both of its pins, and the way ends at the partner pin. Anything else on
+# the way, an inverter or logic among them, or a second load, fails.
 
 import os
 import re
@@ -7,6 +15,8 @@ import sys
 import odb
 
 TILE_NAME = re.compile(r"g_tile\\?\[(\d+)\\?\]")
+BUFFER = re.compile(r"^(BUF|HB)[0-9a-z]*_ASAP7_75t_(R|L|SL)$")
+SUPPLY = ("POWER", "GROUND")
 
 
 def center(box):
@@ -34,14 +44,66 @@ def wire_shapes(net):
     while paths.getNextPath(path):
         while paths.getNextShape(piece):
             shape = piece.shape
-            layer = shape.getTechLayer().getName() if shape.getTechLayer() else piece.layer.getName()
+            if shape.isVia():
+                # A via is named by its bottom layer, which is where it lands on a cell's pin.
+                via = shape.getTechVia() or shape.getVia()
+                layer = via.getBottomLayer().getName()
+            else:
+                layer = shape.getTechLayer().getName() if shape.getTechLayer() else piece.layer.getName()
             shapes.append((shape.isVia(), layer, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
     return shapes
 
 
-def touches(shape, box, layer):
+def signal_iterms(inst):
+    return [iterm for iterm in inst.getITerms() if iterm.getSigType() not in SUPPLY]
+
+
+def reaches(net, iterm):
+    shapes = wire_shapes(net)
+    lands = iterm.getInst().getMaster().getName() != "qra_tile"
+    return bool(shapes) and any(touches(shape, iterm.getBBox(), pin_layer(iterm), lands) for shape in shapes)
+
+
+# Follow a net of the east turn from the first tile's output pin through buffers to the second tile's input pin.
+# Returns None when the way is wire and buffers only, or the first thing that is not.
+def check_turn(label, first, second):
+    net, driver, buffers = first.getNet(), first, []
+    while True:
+        loads = [iterm for iterm in net.getITerms() if iterm.getId() != driver.getId()]
+        others = [bterm.getName() for bterm in net.getBTerms()]
+        if others or len(loads) != 1:
+            names = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in loads] + others
+            return f"{label}: net {net.getName()} has {len(names)} loads ({', '.join(names[:3])})"
+        load = loads[0]
+        for pin in (driver, load):
+            if not reaches(net, pin):
+                return (f"{label}: the wire of net {net.getName()} does not reach "
+                        f"{pin.getInst().getName()}/{pin.getMTerm().getName()}")
+        if load.getId() == second.getId():
+            return None
+        inst = load.getInst()
+        master = inst.getMaster().getName()
+        if inst.getId() == second.getInst().getId():
+            return f"{label}: the way reaches {second.getInst().getName()} at pin {load.getMTerm().getName()}"
+        if not BUFFER.match(master):
+            return f"{label}: {inst.getName()} ({master}) on the way is not a buffer"
+        terms = signal_iterms(inst)
+        outputs = [iterm for iterm in terms if iterm.isOutputSignal()]
+        if len(terms) != 2 or len(outputs) != 1:
+            return f"{label}: buffer {inst.getName()} ({master}) has {len(terms)} signal pins"
+        buffers.append(inst)
+        if len(buffers) > 16:
+            return f"{label}: more than 16 buffers on the way"
+        driver = outputs[0]
+        net = driver.getNet()
+        if net is None:
+            return f"{label}: buffer {inst.getName()} drives no net"
+
+
+# A wire on the pin's layer, or a via that lands on it (as on a standard cell's M1 pin), over the pin
+def touches(shape, box, layer, via_lands=False):
     via, shape_layer, x0, y0, x1, y1 = shape
-    return (not via and shape_layer == layer and x0 <= box.xMax() and x1 >= box.xMin()
+    return ((via_lands or not via) and shape_layer == layer and x0 <= box.xMax() and x1 >= box.xMin()
             and y0 <= box.yMax() and y1 >= box.yMin())
 
 
@@ -141,6 +203,7 @@ for north in range(half, count):
 
 failures = []
 totals = {}
+buffered = 0
 for kind, first_index, first_name, second_index, second_name in pairs:
     first = tiles[first_index].findITerm(first_name)
     second = tiles[second_index].findITerm(second_name)
@@ -150,27 +213,24 @@ for kind, first_index, first_name, second_index, second_name in pairs:
         failures.append(f"{label}: pin missing on the tile master")
         continue
     net = first.getNet()
-    if net is None or second.getNet() is None or net.getId() != second.getNet().getId():
-        failures.append(f"{label}: the pins are not on one net")
+    if net is None or second.getNet() is None:
+        failures.append(f"{label}: a pin is on no net")
         continue
-    others = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in net.getITerms()
-              if iterm.getId() not in (first.getId(), second.getId())]
-    others += [bterm.getName() for bterm in net.getBTerms()]
-    if others:
-        failures.append(f"{label}: net {net.getName()} also reaches {', '.join(others[:3])}")
-        continue
-
     if kind == "east turn":
-        # The turn runs in top metal along the east strip, so only its connection is checked.
-        shapes = wire_shapes(net)
-        if not shapes:
-            problem = f"{label}: net {net.getName()} is not routed"
-        elif not all(any(touches(shape, pin.getBBox(), pin_layer(pin)) for shape in shapes) for pin in (first, second)):
-            problem = f"{label}: the wire of net {net.getName()} does not reach both pins"
-        else:
-            problem = None
+        # The turn runs in top metal along the east strip, through buffers where the flow put them.
+        problem = check_turn(label, first, second)
+        if problem is None and net.getId() != second.getNet().getId():
+            buffered += 1
+    elif net.getId() != second.getNet().getId():
+        problem = f"{label}: the pins are not on one net"
     else:
-        problem = check_straight(label, net, first, second, 0 if kind == "hop" else 1)
+        others = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in net.getITerms()
+                  if iterm.getId() not in (first.getId(), second.getId())]
+        others += [bterm.getName() for bterm in net.getBTerms()]
+        if others:
+            problem = f"{label}: net {net.getName()} also reaches {', '.join(others[:3])}"
+        else:
+            problem = check_straight(label, net, first, second, 0 if kind == "hop" else 1)
     if problem:
         failures.append(problem)
     else:
@@ -179,9 +239,10 @@ for kind, first_index, first_name, second_index, second_name in pairs:
 print(f"{database}: {count} tiles")
 for kind, text in (("hop", "straight hops across vertical channels"),
                    ("column", "straight bank crossings of the middle channel"),
-                   ("east turn", "connected nets of the east turn")):
+                   ("east turn", "east-turn connections through wire and buffers only")):
     checked, passed = totals.get(kind, [0, 0])
     print(f"  {text}: {passed} of {checked}")
+print(f"  east-turn connections that pass through buffers: {buffered}")
 if not pairs:
     failures.append("no pairs of tile pins found")
 for failure in failures[:50]:
@@ -190,4 +251,4 @@ if failures:
     if len(failures) > 50:
         print(f"FAIL: {len(failures) - 50} more, {len(failures)} in all")
     sys.exit(1)
-print("PASS: every net between tiles crosses its channel straight")
+print("PASS: every net between tiles crosses its channel straight, and the east turn is wire and buffers only")

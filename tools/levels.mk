@@ -1,6 +1,6 @@
 # Checks across the tile and top levels
 
-.PHONY: levels flat-timing crossings-straight level-cells clock-tree view-check
+.PHONY: levels flat-timing crossings-straight crossings-straight-demonstration level-cells clock-tree view-check
 
 LEVELS_DIR ?= build/levels
 LEVEL_STA := sta -no_init -exit
@@ -50,3 +50,22 @@ crossings-straight:
 
 level-cells:
 	openroad -python -exit tools/level_cells.py --tile $(TILE_ROUTED) --top $(TOP_ROUTED)
+
+# The east-turn rule on two bad copies of the routed top: an inverter in place of a buffer on the turn, and a
+# second load on a net of the turn. The check must fail on each, naming that fault.
+CROSSINGS_BAD_DIR ?= $(LEVELS_DIR)/crossings_bad
+crossings-straight-demonstration:
+	@mkdir -p $(CROSSINGS_BAD_DIR)
+	openroad -python -exit tools/crossings_straight_bad.py $(TOP_ROUTED) $(CROSSINGS_BAD_DIR) \
+		2>&1 | tee $(CROSSINGS_BAD_DIR)/bad.log | grep -E '^(inverter|extra load):'
+	@for bad in inverter extra_load; do \
+		if openroad -python -exit tools/crossings_straight.py $(CROSSINGS_BAD_DIR)/$$bad.odb \
+			> $(CROSSINGS_BAD_DIR)/$$bad.log 2>&1; then \
+			echo "FAIL: the check passed on $$bad.odb"; exit 1; fi; \
+	done
+	@grep -E '^FAIL: .* \(INVx3_ASAP7_75t_[RL]S?L?\) on the way is not a buffer' $(CROSSINGS_BAD_DIR)/inverter.log || \
+		{ echo "FAIL: the check did not name the inverter on the east turn"; exit 1; }
+	@grep -E '^FAIL: .* has 2 loads \(.*crossings_bad_extra_load/A' $(CROSSINGS_BAD_DIR)/extra_load.log || \
+		{ echo "FAIL: the check did not name the second load on the east turn"; exit 1; }
+	@grep -c '^FAIL' $(CROSSINGS_BAD_DIR)/inverter.log $(CROSSINGS_BAD_DIR)/extra_load.log
+	@echo "PASS: the east-turn rule fails on an inverter and on a second load, as it must"
