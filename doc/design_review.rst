@@ -10,7 +10,8 @@ second review of the plan, all found by reading, with nothing run. Findings 16
 to 19 come from a review of two later changes (the ingress row register as
 tile 0's row bus, and one egress wave per R row), by reading and with a copy
 of the schedule model and a 12-tile build. Findings 20 to 23 were found on the
-release 1.0 databases, by runs of the flow's and the hand-off's own timing. The
+release 1.0 databases, by runs of the flow's and the hand-off's own timing.
+Finding 24 was found on the first build with the release 1.1 changes. The
 fixes below are part of the specification.
 
 A finding closes when the test or run in its last column exists and passes.
@@ -281,6 +282,21 @@ The status column says which findings have reached that point, and reads
        ``make top-checksums``
      - open: the build of 24b1c5c ran from a clean checkout
        (runs/release_1_1.rst); the second build of one commit has not run
+   * - 24
+     - With tile 8's input slew limit in its view, placement put a buffer on
+       206 of the 556 east-turn connections, and the straight-crossing check,
+       which took the turn as one net, failed them on the build of 24b1c5c.
+       The specification allows wire and buffers between two tiles.
+     - minor
+     - The check lets a turn connection pass through non-inverting buffers,
+       each with one input and one output, on nets of one driver and one
+       load routed to both pins. The channel hops keep the one-net rule.
+     - ``make crossings-straight`` and ``make
+       crossings-straight-demonstration``
+     - open: passes on the final databases of 24b1c5c and of the trial
+       top-vt-10 (crossings-straight-3), and the demonstration fails on an
+       inverter and on a second load (crossings-bad-1); not yet run on the
+       release build
 
 The design review of the plan also checked and found sound the pass counts and
 the order argument for bit exactness, the bank addressing of 16 slots by 8

@@ -772,7 +772,9 @@ at the east end. Tile ``j`` of the north row stands in column ``TILES-1-j``.
 The vertical channels and the middle channel are at most 10 um wide, the
 specification's target. The east turn, from tile 7's east edge to tile 8's
 physical east edge, is the only hop routed in top-level metal, in the east
-strip of about 15 um.
+strip of about 15 um. Where tile 8's input slew limit needs it, placement puts
+buffers on the turn, in the east strip or at the east end of the middle
+channel. A turn connection may hold buffers and nothing else.
 
 The south strip holds the banks, two per column (banks ``c`` and
 ``TILES-1-c`` under column ``c``). A bank is 8.36 by 33.6 um with all its pins

@@ -172,10 +172,29 @@ margin of 5 ps over the reference-register offset did not cover it.
 stage's ``repair_design`` put there (``place10664`` on ``row_out_data[100]``, for example, in
 ``3_place.def``), since tile 8's inputs now carry the view's slew limit and the turn is about 200 um long.
 The buffers stand in the east strip (``place10664``, a BUFx3, at x 736.0 um, y 98.0 um, east of tile 7's
-edge at 733.8 um, in ``final.def``). The check takes the turn as one net from pin to pin, as release 1.0
-built it. The specification's hop
-budget allows "only wire and buffers between" (Camaqua-QRA specification, section Budgets, Hops between
-tiles), so whether the check's rule or the buffering is wrong is open.
+edge at 733.8 um, in ``final.def``) and at the east end of the middle channel (``place10490`` at x 733.6 um,
+y 171.5 um). The check took the turn as one net from pin to pin, as release 1.0 built it.
+
+The specification's hop budget allows "only wire and buffers between" two tiles (Camaqua-QRA specification,
+section Budgets, Hops between tiles), and the requirement is that no logic stands between. So the check was
+stricter than the specification on the turn, and the buffers serve a limit that sign-off judges. We changed
+the check's rule for the turn and left the buffering alone (4ac05b7): a turn connection may pass through
+non-inverting buffers (BUF or HB masters), each with one input and one output, on nets of one driver and
+one load routed to both of their pins. The channel hops keep the one-net straight rule. On the final
+databases of this build and of the trial below (crossings-straight-3)::
+
+    straight hops across vertical channels: 7784 of 7784
+    straight bank crossings of the middle channel: 904 of 904
+    east-turn connections through wire and buffers only: 556 of 556
+    east-turn connections that pass through buffers: 206
+    PASS: every net between tiles crosses its channel straight, and the east turn is wire and buffers only
+
+``make crossings-straight-demonstration`` writes two bad copies of the routed top and passes only when the
+check fails on each and names the fault. On top-vt-10's database (crossings-bad-1)::
+
+    FAIL: tile 7 row_out_data[100] -> tile 8 row_in_data[100]: place10664 (INVx3_ASAP7_75t_L) on the way is not a buffer
+    FAIL: tile 7 row_out_data[100] -> tile 8 row_in_data[100]: net link_row_data\[4196\] has 2 loads (crossings_bad_extra_load/A, place10664/A)
+    PASS: the east-turn rule fails on an inverter and on a second load, as it must
 
 The scan-enable tree, by pin group, flat across both levels in ``shift`` with ``scan_en`` free (2.0 ns
 after the mean arrival at the top's port):
@@ -276,7 +295,6 @@ Left open
 - The release run itself: ``make -k signoff`` from a clean checkout of one commit, the release bars at both
   levels, ``make handoff``, the view check, the hand-off SDC check, and the second top build from another
   clean checkout of the same commit, with the checksums compared.
-- The east turn's crossing check against the buffers that placement now puts on 206 of its nets.
 - ``net9919`` and the ``s_axis_row_tvalid`` path: a buffer tree for the row-load enable, and hold buffers
   kept off the setup-critical branch, would give the input path and the slew at FF more than the 5.4 ps
   (flat) and 7 ps they have on the trial.

@@ -25,7 +25,7 @@ crossing that the shift mode now shows (its listing is fixed in 377cfdd) and sle
 that the ECO had routed anew (up to 351.9 ps at FF against 320 ps). Two of the project's checks failed as
 well: flat timing at SS (-10.5 ps on the same input path that sign-off reads at +1.8 ps) and the east turn's
 straight-crossing rule (206 of 556 nets buffered). The flow changes that followed are described under
-Status. Release 1.0 stays the reference.
+Status. Release 1.0 stays the reference. The release build of 4ac05b7 is running.
 
 ## Changes since release 1.0
 
@@ -170,10 +170,16 @@ Open or weak:
   extraction of the top in place of sign-off's. The worst path crosses `net9919`, whose far loads take 143 ps from the
   buffer, and two hold buffers that the hold repair put on `s_axis_row_tvalid`; a buffer tree for that net
   would take the cause away.
-- **The east turn's crossing check fails.** 206 of the 556 nets from tile 7 to tile 8 now pass through a
-  buffer that placement put there for tile 8's view slew limits. The specification's hop budget allows
-  wire and buffers; the check takes the turn as one net, as release 1.0 built it. Which of the two is to
-  change is open.
+- **Buffers on the east turn.** On the build of 24b1c5c, placement put a buffer on 206 of the 556
+  connections from tile 7 to tile 8 (in the east strip and at the east end of the middle channel), since
+  tile 8's view limits its input slew and the turn is about 200 um long. The crossing check took the turn as
+  one net, as release 1.0 built it, and failed those 206. The specification allows wire and buffers between
+  two tiles and no logic, so the check now follows it: a turn connection may pass through non-inverting
+  buffers, each with one input and one output, on nets of one driver and one load routed to both pins
+  (4ac05b7). On the final databases of 24b1c5c and of the trial top-vt-10 it passes 556 of 556, 206 of them
+  through buffers. `make crossings-straight-demonstration` shows it failing on an inverter in place of one
+  of those buffers and on a second load on a turn net (crossings-bad-1). The rule for the channel hops is
+  unchanged.
 - The tile tree's mean insertion delay is 188 ps at SS, 8 ps over its 180 ps share of the 595 ps target.
   The target across both levels is met (558.0 ps).
 - `make mutant-proofs-demonstration` fails: the miter of mutant 28 with free inputs, which must rise, was

@@ -100,3 +100,5 @@ area in um2. Records are in the .rst files named in the last column.
 | top-eco-10 | qra_top | 0700426's ECO on top-route-9's database | ECO with wide-net cells given their masters back and the electrical stop | -4.5 | -32 | +5.8 | | 0 router markers, no electrical miss | 28,937 | 3,800 | release_1_1.rst |
 | top-vt-10 | qra_top | 0700426's Vt stage on top-eco-10's database | Vt swap (414 cells) at a 20.5 ps margin, reports, GDS; flat func SS +5.4 ps on the flow's SPEF | +16.9 (`make top-report`) | 0 | +8.1 (`make top-report`) | | no electrical miss | 28,937 | 3,800 | release_1_1.rst |
 | top-signoff-13 | qra_top | 0700426 (database of top-vt-10) | `signoff --only electrical,slack,crossings`: PARTIAL, 3 of 3 pass; worst slew 303.0 ps SS, 313.0 ps FF | +16.9 `signoff` | 0 | +8.1 `signoff` | | | 28,937 | 3,800 | release_1_1.rst |
+| crossings-straight-3 | qra_top | 4ac05b7's check on the final databases of top-vt-9 and top-vt-10 | `make crossings-straight`: PASS on both, 7,784 hops, 904 bank crossings, 556 of 556 turn connections (206 through buffers) | | | | | | | | release_1_1.rst |
+| crossings-bad-1 | qra_top | 4ac05b7 on top-vt-10's database | `make crossings-straight-demonstration`: the check fails on an inverter in place of `place10664` and on a second load on `link_row_data\[4196\]`, one FAIL line each | | | | | | | | release_1_1.rst |
