@@ -60,12 +60,33 @@ PROOFS = {
     "loop-launch": ("sequencer", None, "sequencer_loop", {}, ["induction"]),
 }
 
-# A bench-caught mutant, which must fail, and the three mutants that need the top's rules, without them
+# A bench-caught mutant, which must fail, and the three mutants that need the top's rules, without them.
+# The engines do not reach mutant 28's difference, so its miter replays an input sequence instead.
 DEMONSTRATION = {
     "caught-25": ("tile", "25", "tile_pair", {}, ["dprove"]),
     "free-94": ("tile", "94", "tile_pair", {}, ["dprove"]),
     "free-104": ("tile", "104", "tile_pair", {}, ["dprove"]),
-    "free-28": ("tile", "28", "tile_pair", {}, ["dprove"]),
+    "free-28": ("tile", "28", "tile_pair", {}, ["witness-28"]),
+}
+
+# The same sequence on the tile against itself, which must keep the miter low
+CONTROLS = {
+    "control-28": ("tile", None, "tile_pair", {}, ["witness-28"]),
+}
+
+# Input sequences by harness port: cycles replayed, values held in every cycle, values by cycle. Ports left
+# out are 0, so initial_state is 0 and the tile's own reset register holds the tile in reset in cycle 0.
+# For 28, tile 15 vectors a ROTATE wave of pass 15 with x = 3.0 and y = 1.0, whose residual is 7 LSB before
+# the final stage zeroes it, and a MOVE wave of pass 15 with source LOOP writes that residual to the bank.
+# Pass 15 reads the upper half of the bank word, which the bank drives in the cycle after the decode.
+WITNESSES = {
+    "witness-28": (80, {"rst_n": 1}, {
+        0: {"tile_index_start": 15},
+        1: {"chain_in_valid": 1, "chain_in_kind": 1, "chain_in_source": 2, "chain_in_pass": 15,
+            "row_in_data": 0x10000000 << (32 * 15)},
+        3: {"bank_read_data": 0x30000000 << 32},
+        35: {"chain_in_valid": 1, "chain_in_kind": 2, "chain_in_source": 0, "chain_in_pass": 15},
+    }),
 }
 
 # Design, files, reset port, internal nets brought out as probe_* ports
@@ -305,6 +326,64 @@ def fold_pair(paths, labels, reset_port, probes, folder):
     return len(order)
 
 
+def replay(witness, folder, seconds_limit, record):
+    """Simulates an input sequence on miter.aig and checks it with ABC as a counterexample.
+
+    Returns the verdict: the first cycle in which the miter output is high, or that it stays low.
+    """
+    frames, held, cycles = WITNESSES[witness]
+    header = open(os.path.join(folder, "miter.aig"), "rb").readline().split()
+    input_count, latch_count = int(header[2]), int(header[3])
+    positions = {}
+    for line in open(os.path.join(folder, "miter.map")):
+        fields = line.split()
+        if fields[0] == "input":
+            positions.setdefault(fields[3], {})[int(fields[2])] = int(fields[1])
+
+    # Patterns, one line a cycle
+    patterns = []
+    for cycle in range(frames):
+        pattern = ["0"] * input_count
+        for port, value in dict(held, **cycles.get(cycle, {})).items():
+            bits = positions.get(port, {})
+            if not bits or sorted(bits) != list(range(len(bits))) or value >> len(bits):
+                sys.exit("{} does not fit port {} of the miter".format(witness, port))
+            for index, position in bits.items():
+                pattern[position] = str(value >> index & 1)
+        patterns.append("".join(pattern))
+    open(os.path.join(folder, witness + ".txt"), "w").write("\n".join(patterns) + "\n")
+
+    # Output in every cycle
+    commands = "read_aiger miter.aig; print_stats; strash; &get -n; &sim -F {} -I {}.txt".format(frames, witness)
+    output = os.path.join(folder, witness + "_out.txt")
+    if os.path.exists(output):
+        os.remove(output)
+    log = os.path.join(folder, witness + "_sim.log")
+    code, seconds, peak = run(["prlimit", "--cpu={}".format(seconds_limit), "yosys-abc", "-c", commands], log, folder)
+    record["steps"].append(("simulation", seconds, peak))
+    trace = open(output).read().split() if os.path.exists(output) else []
+    if code or trace == [] or len(trace) != frames or set(trace) - {"0", "1"}:
+        return "ERROR (simulation, see {}_sim.log)".format(witness)
+    high = [cycle for cycle, value in enumerate(trace) if value == "1"]
+
+    # The sequence up to the first high cycle, or the whole of it, as an AIGER witness for ABC's own check
+    length = high[0] + 1 if high else frames
+    cex = "1\nb0\n{}\n{}\n.\n".format("0" * latch_count, "\n".join(patterns[:length]))
+    open(os.path.join(folder, witness + ".aiw"), "w").write(cex)
+    commands = "read_aiger miter.aig; strash; read_cex {}.aiw".format(witness)
+    log = os.path.join(folder, witness + "_cex.log")
+    code, seconds, peak = run(["prlimit", "--cpu={}".format(seconds_limit), "yosys-abc", "-c", commands], log, folder)
+    record["steps"].append(("cex check", seconds, peak))
+    text = open(log).read()
+    accepted = "Counter-example verification succeeded" in text
+    rejected = "Counter-example verification has failed" in text
+    if high and accepted and not rejected:
+        return "FAILED, miter output high in cycle {}".format(high[0])
+    if not high and rejected and not accepted:
+        return "LOW in all {} cycles".format(frames)
+    return "ERROR (simulation and cex check disagree, see {}_cex.log)".format(witness)
+
+
 def prove(name, folder, design, mutant, harness, parameters, engines, seconds_limit, gold_cache):
     os.makedirs(folder, exist_ok=True)
     record = {"proof": name, "mutant": mutant or "-", "steps": []}
@@ -353,6 +432,9 @@ def prove(name, folder, design, mutant, harness, parameters, engines, seconds_li
 
     # Proof
     for engine in engines:
+        if engine in WITNESSES:
+            record["verdict"] = replay(engine, folder, seconds_limit, record)
+            return record
         commands = "read_aiger miter.aig; print_stats; strash; {}; write_cex -n -m cex.txt".format(ENGINES[engine])
         limit = ["prlimit", "--cpu={}".format(seconds_limit), "yosys-abc", "-c", commands]
         log = os.path.join(folder, engine + ".log")
@@ -377,18 +459,19 @@ def prove(name, folder, design, mutant, harness, parameters, engines, seconds_li
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("proofs", nargs="*", help="proofs to run (default: all)")
-    parser.add_argument("--demonstrate", action="store_true", help="run the miters that must fail instead")
+    parser.add_argument("--demonstrate", action="store_true", help="run the miters that must fail, and their controls, instead")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "mutant_proofs"))
     parser.add_argument("--cpu-seconds", type=int, default=1800)
     arguments = parser.parse_args()
 
-    table = DEMONSTRATION if arguments.demonstrate else PROOFS
+    table = dict(DEMONSTRATION, **CONTROLS) if arguments.demonstrate else PROOFS
     names = arguments.proofs or list(table)
     unknown = [n for n in names if n not in table]
     if unknown:
         sys.exit("unknown proofs: {}".format(" ".join(unknown)))
 
     failures = 0
+    verdicts = {}
     gold_cache = {}
     for name in names:
         design, mutant, harness, parameters, engines = table[name]
@@ -397,14 +480,22 @@ def main():
         steps = ", ".join("{} {:.0f} s {:.0f} MB".format(step, seconds, peak / 1024) for step, seconds, peak in record["steps"])
         line = "{:16s} {:6s} {:40s} {}".format(name, record["mutant"], record["verdict"], steps)
         print(line, flush=True)
-        expected = "FAILED" if arguments.demonstrate else "PROVED"
-        if not record["verdict"].startswith(expected):
+        verdicts[name] = record["verdict"]
+        if not record["verdict"].startswith("FAILED" if arguments.demonstrate else "PROVED"):
             failures += 1
     if arguments.demonstrate:
-        if failures:
-            print("DEMONSTRATION FAIL: {} of {} miters not shown to rise".format(failures, len(names)))
+        # A replayed sequence counts only where the same sequence keeps a control low
+        controls = [n for n in names if n in CONTROLS]
+        high = [n for n in controls if not verdicts[n].startswith("LOW")]
+        low = {e for n in controls if n not in high for e in CONTROLS[n][4]}
+        miters = [n for n in names if n not in CONTROLS]
+        unshown = [n for n in miters if not verdicts[n].startswith("FAILED")
+                   or any(e in WITNESSES and e not in low for e in table[n][4])]
+        if unshown or high:
+            print("DEMONSTRATION FAIL: {} of {} miters not shown to rise, {} of {} controls not shown low".format(
+                len(unshown), len(miters), len(high), len(controls)))
             return 1
-        print("DEMONSTRATION PASS: every miter rises")
+        print("DEMONSTRATION PASS: every miter rises and every control stays low")
         return 0
     if failures:
         print("MUTANT PROOFS FAIL: {} of {} not proved".format(failures, len(names)))
