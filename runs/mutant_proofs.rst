@@ -180,20 +180,15 @@ loop-chain                     undecided at 12 min (stopped)      proved, 8 s
 Failing demonstration
 ---------------------
 
-``make mutant-proofs-demonstration`` runs the same flow on miters that must rise, and passes only if ABC
-shows every one of them rising. Mutant 25 of the same mutant check (``gain2_negate`` stuck at 0 in tile
-9, line 450 edited to ``gain3_negate <= 1'b0;``) is caught by the bench in ``test=corner_values``. With
-every input free, the proof rejects it::
+``make mutant-proofs-demonstration`` runs the same flow on miters that must rise, and passes only if every
+one of them is shown rising on its own ``miter.aig``. Mutant 25 of the same mutant check (``gain2_negate``
+stuck at 0 in tile 9, line 450 edited to ``gain3_negate <= 1'b0;``) is caught by the bench in
+``test=corner_values``. With every input free, ``dprove`` rejects it. Its counterexample is one MOVE wave
+that the tile takes, in cycle 0, with ``chain_in_direction[0]`` high when the wave reaches the rotator's
+input, so the tile must negate the entry. The mutant writes it unchanged, and ``bank_write_data`` differs
+34 cycles later.
 
-    caught-25  25  FAILED, miter output high in cycle 34  ... dprove 177 s 397 MB
-    Networks are NOT EQUIVALENT.  Time =   175.15 sec
-    Output 0 of miter "miter" was asserted in frame 34.
-
-The counterexample is one MOVE wave that the tile takes, in cycle 0, with ``chain_in_direction[0]`` high
-when the wave reaches the rotator's input, so the tile must negate the entry. The mutant writes it
-unchanged, and ``bank_write_data`` differs 34 cycles later.
-
-Without the top's rules, mutants 94 and 104 show at the tile's ports:
+Without the top's rules, mutants 94, 104 and 28 show at the tile's ports:
 
 =========  ============  ======================================================================================
 Miter      Output high   Input sequence
@@ -203,27 +198,93 @@ free-94    cycle 1       none needed: stage 19 is idle, so only the mutant copie
 free-104   cycle 4       in cycle 1, a MOVE wave with source LOOP and pass 0 at tile index 0, with no residual in
                          the loop. The operand's sign becomes the move's negate bit, which leaves on
                          ``chain_out_direction[0]``.
-free-28    undecided     not shown: ``dprove`` stopped at the CPU limit after 706 s, and ``bmc3 -F 100``, run by hand,
-                         reached only 17 frames in 1,500 s
+free-28    cycle 69      a vectoring wave in tile 15 and a LOOP relaunch of its residual, given below
 =========  ============  ======================================================================================
 
-These miters were first run before the last change to the start state (gated flops now start free). The
-committed script was run again on those three alone (mutant-proofs-demonstration-2, on the RTL and script of
-97c90dd), and each rose as before::
+The top never gives these sequences. The sequencer sends a LOOP wave only 34 cycles after the same row's
+previous wave, and after a ROTATE wave only with a higher pass (loop-launch), so the row that vectored in
+tile 15 never comes back to it. Tile j+1 reads direction bit 20 only for a wave that tile j rotated a cycle
+earlier (direction-read). So these sequences are not bench tasks, and they are why the rules are needed.
 
-    caught-25        25     FAILED, miter output high in cycle 34    ... dprove 206 s 403 MB
-    free-94          94     FAILED, miter output high in cycle 1     ... dprove 1 s 57 MB
-    free-104         104    FAILED, miter output high in cycle 4     ... dprove 1 s 57 MB
+Mutant 28 by replay
+~~~~~~~~~~~~~~~~~~~
 
-``make mutant-proofs-demonstration`` therefore ends with DEMONSTRATION FAIL (1 of 4 miters not shown to
-rise). Mutant 28 needs a vectoring wave and a later read of its residual, which is deeper than either
-engine reached. The tile's own bench catches the same change in every tile (a scratch ``gain2_vectoring``
-stuck at 0 fails 15 times in the driven-tile run), so the tile's bench shows that this miter can rise, but no
-engine has shown it here. This stays listed.
+No engine reached mutant 28's difference, because it needs a vectoring wave and a read of its residual 34
+cycles later. On the free-28 miter ``dprove`` stopped at the CPU limit after 706 s, and ``bmc3 -F 100``,
+run by hand, reached only 17 frames in 1,500 s. The tile's own bench does catch the change (a scratch
+``gain2_vectoring`` stuck at 0 fails 15 times in the driven-tile run), so we wrote the input sequence by
+hand from the wave timing in the specification and replay it on the miter instead of searching for it.
 
-The top never gives these sequences: the sequencer sends a LOOP wave only 34 cycles after the same row's
-previous wave (loop-launch), and tile j+1 reads direction bit 20 only for a wave that tile j rotated a
-cycle earlier (direction-read). So these sequences are not bench tasks, and they are why the rules are needed.
+The script sets the inputs of ``miter.aig`` cycle by cycle through ``miter.map``, with every input not
+listed at 0. ABC reads the same ``miter.aig`` that ``dprove`` reads. ``&sim -I`` gives the miter output in
+every cycle, and the sequence up to the first high cycle is then read back with ``read_cex``, ABC's own
+counterexample check. The miter counts as risen only when both agree.
+
+=======  =======================================================================================================
+Cycle    Inputs (``rst_n`` high in every cycle, all others 0)
+=======  =======================================================================================================
+0        ``tile_index_start`` 15. With ``initial_state`` at 0 the tile's own reset register holds it in reset.
+1        ROTATE wave, source BUS, pass 15, slot 0, with row element 15 at ``32'h10000000`` (1.0)
+3        ``bank_read_data[63:32]`` at ``32'h30000000`` (3.0), the half that pass 15 reads
+35       MOVE wave, source LOOP, pass 15
+=======  =======================================================================================================
+
+Tile 15 vectors (3.0, 1.0) and both designs write R as ``32'h3298B076`` in cycle 35. The residual rounds to
+7 LSB, which the tile writes into the loop as exact zero and the mutant keeps. The MOVE wave reads it from
+the loop and writes it to the bank, so in cycle 69 ``bank_write_data`` is ``32'h00000000`` in the tile and
+``32'h00000007`` in the mutant. These values come from a Yosys ``sim`` replay of ``witness-28.aiw`` on the
+miter netlist just before ``write_aiger``. In a scratch run of the script with the cycle 35 wave taken out,
+the free-28 miter stayed low in all 80 cycles, so the rise needs the residual read.
+
+The sequence must also leave a miter without the mutation low. ``control-28`` builds the tile against
+itself in the same way and replays the same 80 cycles. Its output must stay low in every cycle, and
+``read_cex`` must reject the whole sequence. The demonstration counts free-28 only when control-28 stays
+low, so a run of free-28 alone fails.
+
+Demonstration run
+~~~~~~~~~~~~~~~~~
+
+``make mutant-proofs-demonstration`` (mutant-proofs-demonstration-3) on the script of 7f11215 (RTL unchanged
+since a2ba291), Yosys 0.69 and its ABC, took 7 min 16 s from 11:13 to 11:20 UTC on two cores (``taskset -c 13,14`` and
+``YOSYS_MAX_THREADS=1``). ``/usr/bin/time -v`` around make gave a largest resident size of 515 MB, and the
+largest logged step was control-28's miter build at 503 MB. With Yosys on one thread the miter builds take
+about 490 MB, where the proofs table above has about 590 MB. Caught-25, free-94 and free-104 rise in the
+same cycles as in their first runs, which came before the last change to the start state, and as in
+mutant-proofs-demonstration-2 (the script of 97c90dd, those three alone).
+
+::
+
+    caught-25   25   FAILED, miter output high in cycle 34   ... miter 33 s 484 MB, dprove 196 s 403 MB
+    free-94     94   FAILED, miter output high in cycle 1    ... miter 34 s 502 MB, dprove 0 s 56 MB
+    free-104    104  FAILED, miter output high in cycle 4    ... miter 35 s 485 MB, dprove 1 s 57 MB
+    free-28     28   FAILED, miter output high in cycle 69   ... miter 33 s 486 MB, simulation 0 s 48 MB, cex check 0 s 48 MB
+    control-28  -    LOW in all 80 cycles                    ... miter 35 s 503 MB, simulation 0 s 48 MB, cex check 0 s 48 MB
+    DEMONSTRATION PASS: every miter rises and every control stays low
+
+ABC's lines::
+
+    caught-25:   Networks are NOT EQUIVALENT.  Time =   194.00 sec
+                 Output 0 of miter "miter" was asserted in frame 34.
+    free-28:     miter  :  i/o = 5020/    1  lat = 7899  and = 127113  lev = 30
+                 Counter-example verification succeeded.
+    control-28:  miter  :  i/o = 5020/    1  lat = 7903  and = 127135  lev = 30
+                 Counter-example verification has failed.
+
+The output of ``&sim`` by cycle, 0 to 79::
+
+    free-28:     00000000000000000000000000000000000000000000000000000000000000000000011111111111
+    control-28:  00000000000000000000000000000000000000000000000000000000000000000000000000000000
+
+=============  ==========================================  ==========================================
+Miter          Before                                      After
+=============  ==========================================  ==========================================
+free-28        undecided, CPU limit after 706 s            high in cycle 69, replay under 1 s
+control-28     not run                                     low in all 80 cycles
+Verdict        DEMONSTRATION FAIL, 1 of 4 not shown        DEMONSTRATION PASS
+=============  ==========================================  ==========================================
+
+The replay shows one sequence on one tile index. It says nothing about the engines, which still do not
+decide the free-28 miter, and the sequence must be written again if the rotator's latency changes.
 
 Limits
 ------
