@@ -233,7 +233,9 @@ Tile 15 vectors (3.0, 1.0) and both designs write R as ``32'h3298B076`` in cycle
 7 LSB, which the tile writes into the loop as exact zero and the mutant keeps. The MOVE wave reads it from
 the loop and writes it to the bank, so in cycle 69 ``bank_write_data`` is ``32'h00000000`` in the tile and
 ``32'h00000007`` in the mutant. These values come from a Yosys ``sim`` replay of ``witness-28.aiw`` on the
-miter netlist just before ``write_aiger``. In a scratch run of the script with the cycle 35 wave taken out,
+miter netlist just before ``write_aiger``. That replay also shows ``bank_read_enable``,
+``bank_read_address`` and ``bank_write_enable`` unknown for the whole run, which ABC's two-valued check
+does not depend on; the cause was not found. In a scratch run of the script with the cycle 35 wave taken out,
 the free-28 miter stayed low in all 80 cycles, so the rise needs the residual read.
 
 The sequence must also leave a miter without the mutation low. ``control-28`` builds the tile against
@@ -244,7 +246,7 @@ low, so a run of free-28 alone fails.
 Demonstration run
 ~~~~~~~~~~~~~~~~~
 
-``make mutant-proofs-demonstration`` (mutant-proofs-demonstration-3) on the script of 7f11215 (RTL unchanged
+``make mutant-proofs-demonstration`` (mutant-proofs-demonstration-3) on the script of d5fa7f5 (RTL unchanged
 since a2ba291), Yosys 0.69 and its ABC, took 7 min 16 s from 11:13 to 11:20 UTC on two cores (``taskset -c 13,14`` and
 ``YOSYS_MAX_THREADS=1``). ``/usr/bin/time -v`` around make gave a largest resident size of 515 MB, and the
 largest logged step was control-28's miter build at 503 MB. With Yosys on one thread the miter builds take

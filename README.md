@@ -143,8 +143,11 @@ The RTL is frozen at commit bc0cd3c. Closed:
   The other three rest on two rules of the chain ports, which are proved for the sequencer and for each
   tile. The step from the tiles to the top is an argument on the top's wiring, not a machine proof, and
   the sign-off command still counts the four as survivors.
-- the demonstration miters of mutants 25, 94 and 104 rose again with the committed script
-  (mutant-proofs-demonstration-2)
+- `make mutant-proofs-demonstration` passes (mutant-proofs-demonstration-3, d5fa7f5): the miters of
+  mutants 25, 94 and 104 rise under `dprove`, and the miter of mutant 28, which no engine decided, rises
+  in cycle 69 on a hand-written input sequence replayed on it and accepted by ABC's `read_cex`, while the
+  same sequence keeps the tile-against-itself miter low in all 80 cycles (runs/mutant_proofs.rst). One
+  sequence at one tile index shows it, so a change of the rotator's latency needs a new sequence.
 
 Open or weak:
 
@@ -182,9 +185,6 @@ Open or weak:
   unchanged.
 - The tile tree's mean insertion delay is 188 ps at SS, 8 ps over its 180 ps share of the 595 ps target.
   The target across both levels is met (558.0 ps).
-- `make mutant-proofs-demonstration` fails: the miter of mutant 28 with free inputs, which must rise, was
-  left undecided by `dprove` (706 s) and by a 100-frame `bmc3` run by hand (17 frames in 1,500 s). The
-  other three rise (mutant-proofs-demonstration-2, runs/mutant_proofs.rst).
 - Read with the tile's early views beside its late ones, the top's worst hold at FF is 0.059 ps, on a
   path that starts and ends at no port (handoff-sdc-1). Sign-off reads the late views only. The path was
   not traced.

@@ -102,3 +102,4 @@ area in um2. Records are in the .rst files named in the last column.
 | top-signoff-13 | qra_top | 0700426 (database of top-vt-10) | `signoff --only electrical,slack,crossings`: PARTIAL, 3 of 3 pass; worst slew 303.0 ps SS, 313.0 ps FF | +16.9 `signoff` | 0 | +8.1 `signoff` | | | 28,937 | 3,800 | release_1_1.rst |
 | crossings-straight-3 | qra_top | 4ac05b7's check on the final databases of top-vt-9 and top-vt-10 | `make crossings-straight`: PASS on both, 7,784 hops, 904 bank crossings, 556 of 556 turn connections (206 through buffers) | | | | | | | | release_1_1.rst |
 | crossings-bad-1 | qra_top | 4ac05b7 on top-vt-10's database | `make crossings-straight-demonstration`: the check fails on an inverter in place of `place10664` and on a second load on `link_row_data\[4196\]`, one FAIL line each | | | | | | | | release_1_1.rst |
+| mutant-proofs-demonstration-3 | qra_tile | RTL of a2ba291, script of d5fa7f5 | `make mutant-proofs-demonstration`: DEMONSTRATION PASS; caught-25, free-94 and free-104 rise under `dprove`, free-28 rises in cycle 69 by replay, control-28 stays low in 80 cycles; 7 min 16 s, 515 MB | | | | | | | | mutant_proofs.rst |
