@@ -250,10 +250,10 @@ The status column says which findings have reached that point, and reads
        rows takes the tie cells beside their pins, and the ECO sizes drivers
        for tile pins too.
      - Sign-off's electrical check on the top, through the new views
-     - open: the build of 24b1c5c reached sign-off with every tie within
-       5 um of its pin and no router marker, and its electrical check
-       failed on 45 pins of one wide net that the ECO had routed anew, none
-       of them a tile pin (top-signoff-12)
+     - closed: on the release build of 4ac05b7 the top's electrical check
+       passed 13 of 13 through the new views, worst slew 313.0 ps at FF
+       (top-signoff-14); on the build of 24b1c5c it had failed on 45 pins
+       of one wide net that the ECO had routed anew (top-signoff-12)
    * - 22
      - ``scan_en`` was held constant in both modes, so no run timed its tree
        or judged its slew. With it free, the release 1.0 layout read 1,676 ps
@@ -265,12 +265,11 @@ The status column says which findings have reached that point, and reads
        hold. Flat timing in ``shift`` reports the tree by pin group.
      - Sign-off's ``shift`` mode at both levels and ``make flat-timing`` in
        ``shift``
-     - open: on the build of 24b1c5c both levels' shift modes met timing
-       with ``scan_en`` free, the tile's sign-off passed (tile-signoff-13),
-       and flat across both levels every SE pin and clock-gate test pin
-       settled with at most 262.0 ps of slew; the top's sign-off failed on
-       the reset crossing that the free ``scan_en`` shows, whose listing is
-       fixed, and on slew elsewhere (top-signoff-12)
+     - closed: on the release build of 4ac05b7 both levels' sign-off
+       passed with ``scan_en`` free in ``shift`` (tile-signoff-15,
+       top-signoff-14), and flat across both levels every SE pin and
+       clock-gate test pin settled with at least 5,641.3 ps of setup slack
+       and at most 262.0 ps of slew at SS and FF (own-checks-13)
    * - 23
      - Two builds of one commit placed ``row_occupancy[5]`` R0 and MY, and
        every later stage differed, because ``optimize_mirroring`` took nets of
@@ -280,8 +279,11 @@ The status column says which findings have reached that point, and reads
      - Three placements that rebuilt the release placement, chains and tree
        bit for bit (runs/top_rebuild.rst), and two full builds compared by
        ``make top-checksums``
-     - open: the build of 24b1c5c ran from a clean checkout
-       (runs/release_1_1.rst); the second build of one commit has not run
+     - open: the release build of 4ac05b7 repeated the placement, chains
+       and routed database of the build of 24b1c5c byte for byte, and the
+       ECO and final databases of the trial on that route
+       (runs/release_1_1_build.rst); the second build of one commit has
+       not run
    * - 24
      - With tile 8's input slew limit in its view, placement put a buffer on
        206 of the 556 east-turn connections, and the straight-crossing check,
@@ -293,10 +295,9 @@ The status column says which findings have reached that point, and reads
        load routed to both pins. The channel hops keep the one-net rule.
      - ``make crossings-straight`` and ``make
        crossings-straight-demonstration``
-     - open: passes on the final databases of 24b1c5c and of the trial
-       top-vt-10 (crossings-straight-3), and the demonstration fails on an
-       inverter and on a second load (crossings-bad-1); not yet run on the
-       release build
+     - closed: passes on the release build of 4ac05b7, 556 of 556 turn
+       connections with 206 through buffers, and the demonstration fails on
+       an inverter and on a second load (own-checks-13, crossings-bad-2)
 
 The design review of the plan also checked and found sound the pass counts and
 the order argument for bit exactness, the bank addressing of 16 slots by 8

@@ -7,25 +7,25 @@ holds the AHB-Lite slave, the row ingress, the supernode sequencer, the R egress
 for the ASAP7 kit with a 0.9375 ns core clock (1.0667 GHz) and a 2 ns fabric clock, in SystemVerilog, with
 the project's own Yosys and OpenROAD scripts.
 
-![Top level of release 1.0: tiles, R banks and the top's signal wiring](runs/pictures/qra_top.png)
+![Top level of the release 1.1 build: tiles, R banks and the top's signal wiring](runs/pictures/qra_top_4ac05b7.png)
 
-The top level of release 1.0 (run top-vt-7), drawn by `flow/picture.py`.
+The top level of the release 1.1 build of 4ac05b7 (run top-vt-11), drawn by `flow/picture.py`.
 
 Release 1.0 is commit a2ba291. From a clean checkout of it with an empty `build/`, one `make -k signoff`
 built both levels to GDS and gave SIGNOFF PASS for the tile (27 checks, tile-signoff-10) and the top
 (29 checks, top-signoff-10), with +17.0 ps of setup at SS and +6.5 ps of hold at FF at the top, and every
 project check passed after it. `signoff run --release` then passed at both levels (tile-signoff-11,
-28 checks; top-signoff-11, 30 checks). The run is recorded in runs/release.rst. The figures below stay
-those of a2ba291 unless a row says otherwise.
+28 checks; top-signoff-11, 30 checks). The run is recorded in runs/release.rst.
 
-Release 1.1 is in preparation and has not been cut. Its first build from a clean checkout, of 24b1c5c
-(runs/release_1_1.rst), built both levels to GDS with the changes below. The tile passed sign-off and its
-release bars with the figures of release 1.0. The top's sign-off failed on two checks (top-signoff-12): a
-crossing that the shift mode now shows (its listing is fixed in 377cfdd) and slew on 45 pins of one wide net
-that the ECO had routed anew (up to 351.9 ps at FF against 320 ps). Two of the project's checks failed as
-well: flat timing at SS (-10.5 ps on the same input path that sign-off reads at +1.8 ps) and the east turn's
-straight-crossing rule (206 of 556 nets buffered). The flow changes that followed are described under
-Status. Release 1.0 stays the reference. The release build of 4ac05b7 is running.
+Release 1.1 is to be cut from commit 4ac05b7. From a clean checkout of it with an empty `build/`, one
+`make -k signoff` (3 hours 57 minutes on eight threads) built both levels to GDS and gave SIGNOFF PASS for
+the tile (27 checks, tile-signoff-15) and the top (29 checks, top-signoff-14), with +16.9 ps of setup at SS
+and +8.1 ps of hold at FF at the top, and every project check passed after it (own-checks-13). The tile's
+release bars passed (tile-signoff-16, 28 checks). The record run renewed `runs/signoff.csv`, which is
+committed as d132660 on top of 4ac05b7 (runs/release_1_1_build.rst). The top's release bars, `make
+handoff`, the view check and the hand-off SDC check of that build, and the second build of the same commit
+that shows two identical top databases, have not finished, so release 1.1 is not cut yet. The figures
+below are those of the 4ac05b7 build unless a row names release 1.0.
 
 ## Changes since release 1.0
 
@@ -66,56 +66,59 @@ Status. Release 1.0 stays the reference. The release build of 4ac05b7 is running
 ## Targets and results
 
 One row a figure. `signoff` rows are the sign-off command's own report, and the run records in `runs/` give
-the rest. Every figure comes from the release build of a2ba291 (runs/release.rst) unless its row names
-another run.
+the rest. Every figure comes from the release 1.1 build of 4ac05b7 (runs/release_1_1_build.rst) unless its
+row names another run.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Top sign-off | SIGNOFF PASS | PASS, 29 checks | top-signoff-10 | a2ba291 |
-| Top sign-off, release bars | SIGNOFF PASS | PASS, 30 checks | top-signoff-11 | a2ba291 |
-| Top setup slack, SS, 5% OCV | not negative | +17.0 ps | top-signoff-10 | a2ba291 |
-| Top hold slack, FF | not negative | +6.5 ps | top-signoff-10 | a2ba291 |
-| Top slew, SS | at most 320 ps | 304.0 ps (`_27188_/A`) | top-signoff-10 | a2ba291 |
-| Top DRC and LVS | clean | PASS | top-signoff-10 | a2ba291 |
-| Top static IR drop | 2.0% of the 3% | 1.31% (VSS, 9.15 mV), 1.21% (VDD) | top-signoff-10 | a2ba291 |
-| Top power, bench workload, TT | | 191.9 mW | top-signoff-10 | a2ba291 |
-| Tile sign-off | SIGNOFF PASS | PASS, 27 checks | tile-signoff-10 | a2ba291 |
-| Tile sign-off, release bars | SIGNOFF PASS | PASS, 28 checks | tile-signoff-11 | a2ba291 |
-| Throughput on the bench workload | 0.75 cycles per row and tile (12 at 16 tiles) | 0.643 (10.29 cycles per row) | tile-signoff-10 | a2ba291 |
-| Tile setup slack, SS, 5% OCV | not negative | +17.6 ps | tile-signoff-10 | a2ba291 |
-| Tile hold slack, FF | not negative | +6.1 ps | tile-signoff-10 | a2ba291 |
-| Tile DRC and LVS | clean | PASS | tile-signoff-10 | a2ba291 |
-| Tile static IR drop | 1.0% of the 3% | 0.18% (VSS, 1.29 mV) | tile-signoff-10 | a2ba291 |
-| Clock insertion delay across levels, rising edge, SS | 595 ps | 558.0 ps | `make clock-tree` on top-signoff-10's views | a2ba291 |
-| Clock skew across levels, rising edge, SS | 100 ps | 61.7 ps | `make clock-tree` on top-signoff-10's views | a2ba291 |
-| Clock skew across levels, rising edge, TT | 100 ps | 56.9 ps | `make clock-tree` on top-signoff-10's views | a2ba291 |
-| Clock skew across levels, rising edge, FF | 100 ps | 57.9 ps | `make clock-tree` on top-signoff-10's views | a2ba291 |
-| Flat timing of the tile-to-tile hops, worst setup, SS | not negative | +192.6 ps | `make flat-timing` on top-signoff-10's views | a2ba291 |
-| Flat timing of the tile-to-tile hops, worst hold, FF | not negative | +70.1 ps | `make flat-timing` on top-signoff-10's views | a2ba291 |
-| Flat timing inside the tiles, worst setup, SS | not negative | +66.9 ps | `make flat-timing` on top-signoff-10's views | a2ba291 |
-| Flat timing inside the tiles, worst hold, FF | not negative | +7.0 ps | `make flat-timing` on top-signoff-10's views | a2ba291 |
-| Flat timing of the whole design, worst setup, SS | not negative | +11.5 ps | `make flat-timing` on top-signoff-10's views | a2ba291 |
-| Flat timing of the whole design, worst hold, FF | not negative | +5.3 ps | `make flat-timing` on top-signoff-10's views | a2ba291 |
-| Straight hops across the vertical channels | every hop | 7,784 of 7,784 | `make crossings-straight` on top-vt-7 | a2ba291 |
-| Straight bank crossings of the middle channel | every crossing | 904 of 904 | `make crossings-straight` on top-vt-7 | a2ba291 |
-| Tile views against flat timing, hold | never better than flat | PASS: with the early views, the worst hop reads 2.2 ps (SS) and 2.4 ps (FF) less hold than flat | `make view-check` on top-signoff-10's views | a2ba291 |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks | top-signoff-14 | 4ac05b7 |
+| Top sign-off, release bars | SIGNOFF PASS | not yet run on this build; PASS, 30 checks on release 1.0 | top-signoff-11 | a2ba291 |
+| Top setup slack, SS, 5% OCV | not negative | +16.9 ps | top-signoff-14 | 4ac05b7 |
+| Top hold slack, FF | not negative | +8.1 ps | top-signoff-14 | 4ac05b7 |
+| Top slew | at most 320 ps | 303.0 ps at SS (`place11762/A`), 313.0 ps at FF (`_27770_/B`) | top-signoff-14 | 4ac05b7 |
+| Top DRC and LVS | clean | PASS | top-signoff-14 | 4ac05b7 |
+| Top static IR drop | 2.0% of the 3% | 1.31% (VSS, 9.14 mV), 1.21% (VDD) | top-signoff-14 | 4ac05b7 |
+| Top power, bench workload, TT | | 192.0 mW | top-signoff-14 | 4ac05b7 |
+| Tile sign-off | SIGNOFF PASS | PASS, 27 checks | tile-signoff-15 | 4ac05b7 |
+| Tile sign-off, release bars | SIGNOFF PASS | PASS, 28 checks | tile-signoff-16 | 4ac05b7 |
+| Throughput on the bench workload | 0.75 cycles per row and tile (12 at 16 tiles) | 0.643 (10.29 cycles per row) | top-signoff-14 | 4ac05b7 |
+| Tile setup slack, SS, 5% OCV | not negative | +17.6 ps | tile-signoff-15 | 4ac05b7 |
+| Tile hold slack, FF | not negative | +6.1 ps | tile-signoff-15 | 4ac05b7 |
+| Tile DRC and LVS | clean | PASS | tile-signoff-15 | 4ac05b7 |
+| Tile static IR drop | 1.0% of the 3% | 0.18% (VSS, 1.29 mV) | tile-signoff-15 | 4ac05b7 |
+| Clock insertion delay across levels, rising edge, SS | 595 ps | 551.0 ps | `make clock-tree` in own-checks-13 | 4ac05b7 |
+| Clock skew across levels, rising edge, SS | 100 ps | 54.6 ps | `make clock-tree` in own-checks-13 | 4ac05b7 |
+| Clock skew across levels, rising edge, TT | 100 ps | 52.4 ps | `make clock-tree` in own-checks-13 | 4ac05b7 |
+| Clock skew across levels, rising edge, FF | 100 ps | 54.1 ps | `make clock-tree` in own-checks-13 | 4ac05b7 |
+| Flat timing of the tile-to-tile hops, worst setup, SS | not negative | +204.6 ps | `make flat-timing` in own-checks-13 | 4ac05b7 |
+| Flat timing of the tile-to-tile hops, worst hold, FF | not negative | +64.0 ps | `make flat-timing` in own-checks-13 | 4ac05b7 |
+| Flat timing inside the tiles, worst setup, SS | not negative | +66.9 ps | `make flat-timing` in own-checks-13 | 4ac05b7 |
+| Flat timing inside the tiles, worst hold, FF | not negative | +7.0 ps | `make flat-timing` in own-checks-13 | 4ac05b7 |
+| Flat timing of the whole design, worst setup, SS | not negative | +5.4 ps | `make flat-timing` in own-checks-13 | 4ac05b7 |
+| Flat timing of the whole design, worst hold, FF | not negative | +6.9 ps | `make flat-timing` in own-checks-13 | 4ac05b7 |
+| Scan-enable tree, flat in `shift`, SS and FF | settles in the shift period, slew at most 320 ps | setup at least +5,641.3 ps, slew at most 262.0 ps | `make flat-timing` in own-checks-13 | 4ac05b7 |
+| Straight hops across the vertical channels | every hop | 7,784 of 7,784 | `make crossings-straight` in own-checks-13 | 4ac05b7 |
+| Straight bank crossings of the middle channel | every crossing | 904 of 904 | `make crossings-straight` in own-checks-13 | 4ac05b7 |
+| East turn, wire and buffers only | every connection | 556 of 556, 206 through buffers | `make crossings-straight` in own-checks-13 | 4ac05b7 |
+| Tile views against flat timing, hold | never better than flat | not yet run on this build; PASS on release 1.0 (2.2 ps at SS and 2.4 ps at FF less hold than flat) | `make view-check` on top-signoff-10's views | a2ba291 |
+| Hand-off SDCs against the project's | within 1 ps | not yet run on this build; 8 of 8 within 0.002 ps on release 1.0 | handoff-sdc-1 | a2ba291 views, 82d5b7a script |
 | Top outline | about 2.7:1 | 750.16 x 277.29 um, 2.705:1 | `make check-top` on top-place-7 | a2ba291 |
 | Channels between tiles | at most 10 um | 9.96 um | `make check-top` on top-place-7 | a2ba291 |
 | Tile outline | 1.25 times taller than wide | 77.88 x 97.47 um, 1.2515 | `make check-tile` on the placed tile | a2ba291 |
 | Tile utilisation, placed | 54% | 55.3% | `make check-tile` on the placed tile | a2ba291 |
-| Top hold-buffer area | under 8% | 5.10% | `make level-cells` on top-vt-7 | a2ba291 |
-| Tile hold-buffer area | under 8% | 4.98% | `make level-cells` on the tile | a2ba291 |
-| Top SLVT share of cells | at most 28% | 14.25% | `make level-cells` on top-vt-7 | a2ba291 |
-| Tile SLVT share of cells | at most 28% | 16.04% | `make level-cells` on the tile | a2ba291 |
-| Top scan chains | 6 of at most 700 flops | 6 of 6 shift, at most 647 flops | `make scan-shift-top` on top-vt-7 | a2ba291 |
-| Tile scan chains | 8 of at most 700 flops | 8 of 8 shift, 4,173 flops | `make scan-shift-tile` on the tile | a2ba291 |
-| Control outputs known after reset | never X | PASS, 984 samples | `make four-state` | a2ba291 |
-| Line coverage | at least 90% | 99.7% | top-signoff-10 | a2ba291 |
-| Branch coverage | at least 90% | 99.2% | top-signoff-10 | a2ba291 |
-| Mutants caught, top | 85% of 30 | 28 of 30 (93%) | top-signoff-10 | a2ba291 |
-| Control mutants caught, top | 70% of 20 | 18 of 20 (90%) | top-signoff-10 | a2ba291 |
-| Mutants caught, tile | 85% of 30 | 30 of 30 | tile-signoff-10 | a2ba291 |
-| Control mutants caught, tile | 70% of 20 | 20 of 20 | tile-signoff-10 | a2ba291 |
+| Top hold-buffer area | under 8% | 4.55% | `make level-cells` in own-checks-13 | 4ac05b7 |
+| Tile hold-buffer area | under 8% | 4.98% | `make level-cells` in own-checks-13 | 4ac05b7 |
+| Top SLVT share of cells | at most 28% | 14.99% | `make level-cells` in own-checks-13 | 4ac05b7 |
+| Tile SLVT share of cells | at most 28% | 16.04% | `make level-cells` in own-checks-13 | 4ac05b7 |
+| Top scan chains | 6 of at most 700 flops | 6 of 6 shift, 3,880 flops, at most 648 a chain | `make scan-shift-top` in own-checks-13 | 4ac05b7 |
+| Tile scan chains | 8 of at most 700 flops | 8 of 8 shift, 4,173 flops, at most 523 a chain | `make scan-shift-tile` in own-checks-13 | 4ac05b7 |
+| Control outputs known after reset | never X | PASS, 984 samples | `make four-state` in own-checks-13 | 4ac05b7 |
+| Line coverage | at least 90% | 99.7% | top-signoff-14 | 4ac05b7 |
+| Branch coverage | at least 90% | 99.2% | top-signoff-14 | 4ac05b7 |
+| Mutants caught, top | 85% of 30 | 28 of 30 (93%) | top-signoff-14 | 4ac05b7 |
+| Control mutants caught, top | 70% of 20 | 18 of 20 (90%) | top-signoff-14 | 4ac05b7 |
+| Mutants caught, tile | 85% of 30 | 30 of 30 | tile-signoff-15 | 4ac05b7 |
+| Control mutants caught, tile | 70% of 20 | 20 of 20 | tile-signoff-15 | 4ac05b7 |
 | Top mutant survivors that change nothing the top reads | every survivor | 4 of 4, 9 proofs at the tile's ports | `make -j 2 mutant-proofs` (mutant-proofs-1) | RTL of a2ba291 |
 
 ## Status
@@ -149,45 +152,53 @@ The RTL is frozen at commit bc0cd3c. Closed:
   same sequence keeps the tile-against-itself miter low in all 80 cycles (runs/mutant_proofs.rst). One
   sequence at one tile index shows it, so a change of the rotator's latency needs a new sequence.
 
+- the release 1.1 build of 4ac05b7 (runs/release_1_1_build.rst): both levels from a clean checkout to
+  GDS with one `make -k signoff`, SIGNOFF PASS at both (tile-signoff-15, top-signoff-14), the tile's
+  release bars (tile-signoff-16), and every project check after it (own-checks-13), among them flat timing
+  at SS (+5.4 ps), the scan-enable tree across both levels (setup at least +5,641.3 ps, slew at most
+  262.0 ps at SS and FF), and the crossing check with the east turn's buffers (556 of 556, 206 through
+  buffers) and its demonstration on two bad copies (crossings-bad-2)
+- slew on wide nets after the ECO: on the build of 24b1c5c the ECO's setup repair upsized one of the 117
+  loads of `net9919` (the ingress's row-load enable), the net was routed anew, and 45 of its pins reached
+  351.9 ps at FF (top-signoff-12). The ECO now gives cells on nets of more than 64 pins their masters back
+  after its repairs, keeps the wires of cells that only changed their Vt flavour, and both the ECO and Vt
+  stages stop on any electrical miss on their own extracted wires. The release build ended with no miss
+  (worst 313.0 ps at FF, top-signoff-14).
+- flat timing at SS: the flat run counts the port budgets from the mean arrival of every register, the
+  tiles' among them, and read -10.5 ps on the build of 24b1c5c where sign-off read +1.8 ps. The Vt
+  stage's margin is now 20 ps over the reference-register offset, and the release build reads +5.4 ps
+  flat and +16.9 ps at sign-off.
+- buffers on the east turn: with tile 8's input slew limit in its view, placement puts a buffer on 206 of
+  the 556 connections from tile 7 to tile 8 (in the east strip and at the east end of the middle channel).
+  The crossing check took the turn as one net, as release 1.0 built it, and failed them on the build of
+  24b1c5c. The specification allows wire and buffers between two tiles and no logic, so the check now
+  follows it (4ac05b7): a turn connection may pass through non-inverting buffers, each with one input and
+  one output, on nets of one driver and one load routed to both pins. The rule for the channel hops is
+  unchanged, and `make crossings-straight-demonstration` fails the check on an inverter in place of one
+  of those buffers and on a second load on a turn net (crossings-bad-1, crossings-bad-2).
+
 Open or weak:
 
-- **Release 1.1 has not been cut.** The build of 24b1c5c (runs/release_1_1.rst) is the first from a clean
-  checkout with its changes. Its top failed sign-off (top-signoff-12), so its release bars, `make handoff`,
-  the view check and the hand-off SDC check were not run, and the second build of one commit that would
-  show two identical databases through the ECO and GDS has not run.
-- **Slew on a wide net after the ECO.** The ECO's setup repair upsized one of the 117 loads of `net9919`
-  (the ingress's row-load enable), the net was routed anew, and 45 of its pins reached 351.9 ps at FF
-  against the 320 ps limit; neither the ECO nor the Vt stage judged slew after its last change. The ECO now
-  gives such cells on nets of more than 64 pins their masters back after its repairs, keeps the wires of
-  cells that only changed their Vt flavour, and both stages stop on any electrical miss on their own
-  extracted wires. On this
-  build's route database the changed stages (top-eco-10, top-vt-10) ended with no electrical miss, +17.6 ps
-  of setup at SS and +8.1 ps of hold at FF (`make top-report` +16.9 ps at SS), with 414 cells swapped to
-  SLVT (15.0% of cells). Sign-off's electrical, slack and crossing checks passed on it (top-signoff-13,
-  `--only`): setup +16.9 ps at SS, hold +8.1 ps at FF, worst slew 303.0 ps at SS and 313.0 ps at FF, the
-  latter on a load of `net9919`. Its other checks were not run on it.
-- **Flat timing at SS.** The flat run across both levels read the top's worst input path at -10.5 ps
-  where sign-off reads +1.8 ps, because it counts the port budgets from the mean arrival of every register,
-  the tiles' among them (a gap of 12.3 ps here, 5.5 ps on release 1.0). The Vt stage's setup margin now has
-  15 ps more for it. On the trial database (top-vt-10) the flat run read +5.4 ps at SS, with the flow's own
-  extraction of the top in place of sign-off's. The worst path crosses `net9919`, whose far loads take 143 ps from the
-  buffer, and two hold buffers that the hold repair put on `s_axis_row_tvalid`; a buffer tree for that net
-  would take the cause away.
-- **Buffers on the east turn.** On the build of 24b1c5c, placement put a buffer on 206 of the 556
-  connections from tile 7 to tile 8 (in the east strip and at the east end of the middle channel), since
-  tile 8's view limits its input slew and the turn is about 200 um long. The crossing check took the turn as
-  one net, as release 1.0 built it, and failed those 206. The specification allows wire and buffers between
-  two tiles and no logic, so the check now follows it: a turn connection may pass through non-inverting
-  buffers, each with one input and one output, on nets of one driver and one load routed to both pins
-  (4ac05b7). On the final databases of 24b1c5c and of the trial top-vt-10 it passes 556 of 556, 206 of them
-  through buffers. `make crossings-straight-demonstration` shows it failing on an inverter in place of one
-  of those buffers and on a second load on a turn net (crossings-bad-1). The rule for the channel hops is
-  unchanged.
+- **Release 1.1 has not been cut.** On the release build of 4ac05b7 the top's release bars, `make
+  handoff`, the view check, the hand-off SDC check and its demonstration had not finished when this
+  README was written, and the second build of the same commit from another clean checkout, which must give
+  the same top databases through the ECO and GDS (`make top-checksums`), has not run. The release build's
+  placement, scan chains and routed database are byte for byte those of the build of 24b1c5c, and its
+  ECO and final databases, DEF, netlist and GDS those of the trial on that build's route (top-eco-10,
+  top-vt-10), which is evidence for section 4 but not the build of one commit twice.
+- `net9919` holds the top's thinnest margins: 313.0 ps of slew at FF and the worst flat path (+5.4 ps at
+  SS), whose far loads take 143 ps from their buffer, with two hold buffers on `s_axis_row_tvalid` on the
+  setup path. A buffer tree for the row-load enable would take the cause away; it needs a new placement.
+- The ECO's setup repair reads its result on edited clock nets without wires (+13.0 ps before its route
+  against -19.9 ps after it, on the build of 24b1c5c).
 - The tile tree's mean insertion delay is 188 ps at SS, 8 ps over its 180 ps share of the 595 ps target.
-  The target across both levels is met (558.0 ps).
-- Read with the tile's early views beside its late ones, the top's worst hold at FF is 0.059 ps, on a
-  path that starts and ends at no port (handoff-sdc-1). Sign-off reads the late views only. The path was
-  not traced.
+  The target across both levels is met (551.0 ps).
+- Read with the tile's early views beside its late ones, the top's worst hold at FF was 0.059 ps on
+  release 1.0, on a path that starts and ends at no port (handoff-sdc-1). Sign-off reads the late views
+  only. The path was not traced.
+- `tools/mutant_proofs.py` does not limit Yosys's threads, which starts up to 16 while it builds a miter,
+  so the proofs' "one thread" holds only when `YOSYS_MAX_THREADS=1` is set, as in
+  mutant-proofs-demonstration-3.
 
 ## Tools
 
@@ -213,8 +224,9 @@ miters that must rise.
 
 `make -k signoff` builds both levels from a clean checkout to GDS, runs `signoff --record` on each and then
 the project's own checks, which read the netlists and parasitics that sign-off writes. On eight threads the
-tile took 32.5 minutes and the top 2 hours 45 minutes, most of it in detailed routing and the ECO, and the
-top's sign-off about an hour (runs/release.rst). Each stage writes its database and log under `build/`.
+whole run took 3 hours 57 minutes for the release 1.1 build: the tile 39 minutes of stage time, the top's
+flow about 2 hours, most of it in detailed routing and the ECO, the top's sign-off 65 minutes and the own
+checks 20 (runs/release_1_1_build.rst). Each stage writes its database and log under `build/`.
 `make release` then applies the release bars to both levels in folders of their own.
 
 After that, `make top-report` times the top one session a mode and corner, as sign-off does, and

@@ -103,3 +103,14 @@ area in um2. Records are in the .rst files named in the last column.
 | crossings-straight-3 | qra_top | 4ac05b7's check on the final databases of top-vt-9 and top-vt-10 | `make crossings-straight`: PASS on both, 7,784 hops, 904 bank crossings, 556 of 556 turn connections (206 through buffers) | | | | | | | | release_1_1.rst |
 | crossings-bad-1 | qra_top | 4ac05b7 on top-vt-10's database | `make crossings-straight-demonstration`: the check fails on an inverter in place of `place10664` and on a second load on `link_row_data\[4196\]`, one FAIL line each | | | | | | | | release_1_1.rst |
 | mutant-proofs-demonstration-3 | qra_tile | RTL of a2ba291, script of d5fa7f5 | `make mutant-proofs-demonstration`: DEMONSTRATION PASS; caught-25, free-94 and free-104 rise under `dprove`, free-28 rises in cycle 69 by replay, control-28 stays low in 80 cycles; 7 min 16 s, 515 MB | | | | | | | | mutant_proofs.rst |
+| tile-signoff-15 | qra_tile | 4ac05b7, clean checkout, built by `make -k signoff` | `signoff --record`: PASS, 27 checks, `lock` 2 of 2 | +17.6 `signoff` | 0 | +6.1 `signoff` | 0 | 0 | 28,647 | 4,307 | release_1_1_build.rst |
+| tile-signoff-16 | qra_tile | 4ac05b7 (database of tile-signoff-15) | `signoff --release`: PASS, 28 checks | +17.6 `signoff` | 0 | +6.1 `signoff` | 0 | 0 | 28,647 | 4,307 | release_1_1_build.rst |
+| top-place-13 | qra_top | 4ac05b7, clean checkout | placement, DEF identical to top-place-12's | -6.3 | -6.3 | | | | | | release_1_1_build.rst |
+| top-cts-14 | qra_top | 4ac05b7, clean checkout | clock tree | +20.4 | 0 | +14.8 | | | 28,303 | 3,741 | release_1_1_build.rst |
+| top-groute-3 | qra_top | 4ac05b7, clean checkout | global route | -78.1 | -5158 | -5.6 | 0 | | 28,934 | 3,799 | release_1_1_build.rst |
+| top-route-10 | qra_top | 4ac05b7, clean checkout | detailed route, extracted; database identical to top-route-9's | -39.8 | -3128 | +1.1 | | 0 router markers | 28,934 | 3,799 | release_1_1_build.rst |
+| top-eco-11 | qra_top | 4ac05b7, clean checkout | ECO; database identical to top-eco-10's | -4.5 | -32 | +5.8 | | 0 router markers, no electrical miss | 28,937 | 3,800 | release_1_1_build.rst |
+| top-vt-11 | qra_top | 4ac05b7, clean checkout | Vt swap (414 cells), reports, GDS; final DEF, netlist and GDS identical to top-vt-10's | +16.9 (`make top-report`) | 0 | +8.1 (`make top-report`) | | no electrical miss | 28,937 | 3,800 | release_1_1_build.rst |
+| top-signoff-14 | qra_top | 4ac05b7 (database of top-vt-11) | full `signoff --record`: PASS, 29 checks, `lock` 2 of 2 | +16.9 `signoff` | 0 | +8.1 `signoff` | | 0 | 28,937 | 3,800 | release_1_1_build.rst |
+| own-checks-13 | both | 4ac05b7 (databases of tile-signoff-15 and top-signoff-14) | the own checks of `make -k signoff`: every check PASS, flat func SS +5.4 ps | +5.4 (flat) | | +6.9 (flat, FF) | | | | | release_1_1_build.rst |
+| crossings-bad-2 | qra_top | 4ac05b7 on top-vt-11's database | `make crossings-straight-demonstration` in own-checks-13: fails on the inverter and on the second load | | | | | | | | release_1_1_build.rst |
