@@ -5,28 +5,28 @@ qra_tile,cell_area_um2,4307.09
 qra_tile,core_area_um2,7215.73
 qra_tile,die_area_um2,7590.96
 qra_tile,excepted_endpoints,0
-qra_tile,exceptions,1
+qra_tile,exceptions,0
 qra_tile,hold_slack_ns,0.006054
 qra_tile,period_ns,0.9375
 qra_tile,power_mw,2.33028
 qra_tile,setup_slack_ns,0.017586
 qra_tile,synth_cells,25237
-qra_tile,timed_endpoints,22470
+qra_tile,timed_endpoints,26694
 qra_tile,wire_length_um,153229
 qra_top,bench_row_cycles,10.29
 qra_top,bench_tiles,16
-qra_top,cell_area_um2,3773.22
-qra_top,core_area_um2,205785
+qra_top,cell_area_um2,3800.25
+qra_top,core_area_um2,206592
 qra_top,die_area_um2,208011
 qra_top,excepted_endpoints,758
-qra_top,exceptions,16
-qra_top,hold_slack_ns,0.006522
+qra_top,exceptions,15
+qra_top,hold_slack_ns,0.008111
 qra_top,max_delays_ns,2.9375
 qra_top,multicycles,3
 qra_top,period_ns,0.9375
-qra_top,power_mw,191.894
+qra_top,power_mw,191.981
 qra_top,row_cycles_per_tile,0.643125
-qra_top,setup_slack_ns,0.017017
+qra_top,setup_slack_ns,0.016904
 qra_top,synth_cells,22448
-qra_top,timed_endpoints,41078
-qra_top,wire_length_um,720802
+qra_top,timed_endpoints,44974
+qra_top,wire_length_um,660360
