@@ -482,7 +482,10 @@ The channels between the tiles are 9.96 um wide (top-place-7) and carry only
 the tile-to-tile hops, which cross them straight between aligned pins. The
 middle channel between the two rows also carries the north tiles' bank buses
 on M5. The east turn from tile 7 to tile 8 is the only hop routed in
-top-level metal, in the 15 um east strip. Each bank has a 1.08 um halo.
+top-level metal, in the 15 um east strip. From release 1.1, tile 8's view
+limits the slew at its inputs, so 206 of the 556 turn connections carry a
+buffer, in the east strip or at the east end of the middle channel. Each bank
+has a 1.08 um halo.
 
 From release 1.1 the core reaches the block's north edge, where four rows
 above the north tiles hold the tie cells of their unused feedthrough inputs.
