@@ -94,8 +94,9 @@ those of release 1.0 (top-vt-7 and its tile, a2ba291).
        netlist.
 
 The views were timed against the flat netlists on every tile-to-tile hop in
-``func`` mode (``make view-check`` on top-signoff-10's views, a2ba291), with the
-early views read for hold. No hop reads better through the views than flat.
+``func`` mode (``make view-check`` on the release 1.1 build's views, 4ac05b7,
+view-check-2), with the early views read for hold. No hop reads better through
+the views than flat.
 
 .. list-table:: Worst hop slack through the views less flat slack, in ps
    :header-rows: 1
@@ -105,14 +106,18 @@ early views read for hold. No hop reads better through the views than flat.
      - SS
      - FF
    * - Setup
-     - -18.4
-     - -12.4
+     - -22.4
+     - -24.7
    * - Hold
-     - -2.2
-     - -2.4
+     - -3.2
+     - -2.8
    * - Hold, east turn
-     - -34.7
-     - -15.4
+     - -29.4
+     - -19.7
+
+On release 1.0 (top-signoff-10's views) the same check read -18.4 and -12.4 ps
+for setup, -2.2 and -2.4 ps for hold, and -34.7 and -15.4 ps for hold on the
+east turn.
 
 Without the early views, hold through the late views alone read up to 16.3 ps
 better than flat at SS and 8.6 ps at FF on the same hops (top-vt-5).

@@ -146,6 +146,25 @@ Top clock gates     0
 
 Every SE pin and clock-gate test pin settles within the shift period with its slew under the 320 ps limit.
 
+The hand-off
+------------
+
+``make handoff`` (14:51 to 15:03, one job, beside the top's release bars) wrote the views, parasitics,
+netlists, GDS and the twelve corner SDCs into ``build/handoff``, and its manifest names d132660, the commit
+that holds the renewed ``runs/signoff.csv``. ``make view-check`` (15:03 to 15:14) timed every hop in
+``func`` through the tile's late and early views against the flat netlists (view-check-2). No hop reads
+better through the views::
+
+    corner slow: slack in ps, tile view against flat
+    worst setup       182.2    204.6        -22.4
+    worst hold        146.9    150.1         -3.2
+    east hold         205.6    235.0        -29.4
+    corner fast: slack in ps, tile view against flat
+    worst setup       474.5    499.2        -24.7
+    worst hold         61.2     64.0         -2.8
+    east hold         101.9    121.6        -19.7
+    PASS: no hop reads better through the view at fast
+
 Same databases as the earlier builds
 ------------------------------------
 

@@ -100,7 +100,7 @@ row names another run.
 | Straight hops across the vertical channels | every hop | 7,784 of 7,784 | `make crossings-straight` in own-checks-13 | 4ac05b7 |
 | Straight bank crossings of the middle channel | every crossing | 904 of 904 | `make crossings-straight` in own-checks-13 | 4ac05b7 |
 | East turn, wire and buffers only | every connection | 556 of 556, 206 through buffers | `make crossings-straight` in own-checks-13 | 4ac05b7 |
-| Tile views against flat timing, hold | never better than flat | not yet run on this build; PASS on release 1.0 (2.2 ps at SS and 2.4 ps at FF less hold than flat) | `make view-check` on top-signoff-10's views | a2ba291 |
+| Tile views against flat timing, hold | never better than flat | PASS: with the early views, the worst hop reads 3.2 ps (SS) and 2.8 ps (FF) less hold than flat | `make view-check` (view-check-2) | 4ac05b7 |
 | Hand-off SDCs against the project's | within 1 ps | not yet run on this build; 8 of 8 within 0.002 ps on release 1.0 | handoff-sdc-1 | a2ba291 views, 82d5b7a script |
 | Top outline | about 2.7:1 | 750.16 x 277.29 um, 2.705:1 | `make check-top` on top-place-7 | a2ba291 |
 | Channels between tiles | at most 10 um | 9.96 um | `make check-top` on top-place-7 | a2ba291 |

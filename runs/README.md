@@ -114,3 +114,5 @@ area in um2. Records are in the .rst files named in the last column.
 | top-signoff-14 | qra_top | 4ac05b7 (database of top-vt-11) | full `signoff --record`: PASS, 29 checks, `lock` 2 of 2 | +16.9 `signoff` | 0 | +8.1 `signoff` | | 0 | 28,937 | 3,800 | release_1_1_build.rst |
 | own-checks-13 | both | 4ac05b7 (databases of tile-signoff-15 and top-signoff-14) | the own checks of `make -k signoff`: every check PASS, flat func SS +5.4 ps | +5.4 (flat) | | +6.9 (flat, FF) | | | | | release_1_1_build.rst |
 | crossings-bad-2 | qra_top | 4ac05b7 on top-vt-11's database | `make crossings-straight-demonstration` in own-checks-13: fails on the inverter and on the second load | | | | | | | | release_1_1_build.rst |
+| handoff-2 | both | d132660 (4ac05b7 with the renewed `runs/signoff.csv`), databases of tile-signoff-15 and top-signoff-14 | `make handoff`: views, SPEF, netlists, GDS and 12 corner SDCs, manifest naming d132660; 10.9 minutes on one job | | | | | | | | release_1_1_build.rst |
+| view-check-2 | both | 4ac05b7, views of handoff-2 | `make view-check`: PASS at SS and FF; views less flat -22.4 / -24.7 ps setup, -3.2 / -2.8 ps hold, east-turn hold -29.4 / -19.7 ps | | | | | | | | release_1_1_build.rst |
