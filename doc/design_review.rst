@@ -236,9 +236,10 @@ The status column says which findings have reached that point, and reads
        every port budget is a number against a named clock, with the
        corner's arrival folded in. The project's own SDCs keep their form.
      - ``make handoff-sdc-check``, and its demonstration with a wrong budget
-     - closed on the release 1.0 databases: 8 of 8 within 0.002 ps, and
-       the demonstration fails (handoff-sdc-1); not yet run on a release
-       1.1 build, since the first one (24b1c5c) did not pass sign-off
+     - closed: on the release 1.1 build of 4ac05b7, 8 of 8 within
+       0.002 ps, and the demonstration fails on the ingress buses
+       (handoff-sdc-2); on the release 1.0 databases likewise
+       (handoff-sdc-1)
    * - 21
      - The tile's views gave no pin a slew or capacitance limit, and sign-off
        times the top through them, so no run judged a top net at a tile pin.

@@ -5,7 +5,9 @@ This is the build from which release 1.1 is to be cut. It is commit 4ac05b7, whi
 that followed the candidate build of 24b1c5c (runs/release_1_1.rst): the shift-mode listing of the core
 reset's crossing, the ECO that keeps wide nets and judges its own wires, the Vt stage's larger margin, and
 the crossing check's rule for buffers on the east turn. Both levels passed sign-off and every project check
-passed, in one ``make -k signoff``. Each figure names the run that printed it.
+passed, in one ``make -k signoff``, and then the release bars at both levels, ``make handoff``, the view
+check and the hand-off SDC check with its demonstration. The second build of the same commit, which section
+4 of the release asks for, has not run. Each figure names the run that printed it.
 
 The run
 -------
@@ -17,7 +19,8 @@ the tile's sign-off, as ``signoff run signoff/qra_tile.toml --release --out buil
 -j 4``. The record run renewed ``runs/signoff.csv`` where figures moved, and that file was committed in the
 checkout as d132660 before any hand-off target ran, so the manifest names that commit. The machine's memory
 in use peaked at 27,191 MB (sampled every 30 s) at 13:19, in the top's ECO with the tile's release bars
-beside it.
+beside it, and at 37,233 MB at 15:40, with the top's release bars and two flat sessions of the hand-off SDC
+check side by side.
 
 Stage times and peak memory, from the last line of each stage's log (``python3 tools/stage_times.py``):
 
@@ -51,16 +54,20 @@ bars 21 minutes (11:46 to 12:07), the top's sign-off 65 minutes (13:27 to 14:32)
 Sign-off
 --------
 
-==============================================  ===============================================  =========
-Run                                             Result                                           Verdict
-==============================================  ===============================================  =========
-``signoff run signoff/qra_tile.toml --record``  27 passed, ``lock`` 2 of 2 (tile-signoff-15)     PASS
-``signoff run signoff/qra_tile.toml --release`` 28 passed, ``record`` 16 of 16 (tile-signoff-16) PASS
-``signoff run signoff/qra_top.toml --record``   29 passed, ``lock`` 2 of 2 (top-signoff-14)      PASS
-==============================================  ===============================================  =========
+===============================================  ================================================  =======
+Run                                              Result                                            Verdict
+===============================================  ================================================  =======
+``signoff run signoff/qra_tile.toml --record``   27 passed, ``lock`` 2 of 2 (tile-signoff-15)      PASS
+``signoff run signoff/qra_tile.toml --release``  28 passed, ``record`` 16 of 16 (tile-signoff-16)  PASS
+``signoff run signoff/qra_top.toml --record``    29 passed, ``lock`` 2 of 2 (top-signoff-14)       PASS
+``signoff run signoff/qra_top.toml --release``   30 passed, ``record`` 19 of 19 (top-signoff-15)   PASS
+===============================================  ================================================  =======
 
-The tile's figures are those of release 1.0 but the two counts that the timed scan-enable tree moves
-(``exceptions`` 1 to 0, ``timed_endpoints`` 22,470 to 26,694). The top's sign-off lines::
+The top's release bars ran from 14:52 to 15:43 as ``signoff run signoff/qra_top.toml --release --out
+build/signoff/release-qra_top -j 8``, after the renewed ``runs/signoff.csv`` was committed, so its
+``record`` check compared every figure with d132660's. The tile's figures are those of release 1.0 but the
+two counts that the timed scan-enable tree moves (``exceptions`` 1 to 0, ``timed_endpoints`` 22,470 to
+26,694). The top's sign-off lines::
 
     PASS  electrical   13 of 13 items passed, 2221 s
     PASS  slack        36 of 36 items passed, 2222 s
@@ -165,6 +172,34 @@ better through the views::
     east hold         101.9    121.6        -19.7
     PASS: no hop reads better through the view at fast
 
+``make -j 2 handoff-sdc-check`` (15:14 to 15:43, 28.5 minutes, beside the top's release bars; handoff-sdc-2)
+timed every level and mode at SS and FF with the project's SDCs and with the delivered corner SDCs, the
+tile alone and the top through the tile's late views, as sign-off loads them::
+
+    level     mode  corner load  | setup: project  hand-off   diff | hold: project  hand-off   diff
+    qra_tile  func  SS     level |         17.586    17.586  0.000 |        33.486    33.486  0.000
+    qra_tile  func  FF     level |         71.500    71.500  0.000 |         6.054     6.054  0.000
+    qra_tile  shift SS     level |       7080.086  7080.087  0.001 |        33.486    33.486  0.000
+    qra_tile  shift FF     level |       7185.304  7185.304  0.000 |         6.054     6.054  0.000
+    qra_top   func  SS     view  |         16.904    16.904  0.000 |        19.887    19.887  0.000
+    qra_top   func  FF     view  |        133.046   133.046  0.000 |         8.111     8.111  0.000
+    qra_top   shift SS     view  |       1395.904  1395.904  0.000 |        19.887    19.887  0.000
+    qra_top   shift FF     view  |       1570.330  1570.330  0.000 |         8.111     8.111  0.000
+    PASS: every worst slack and every bus's worst slack with the hand-off SDCs is within 1 ps of the project's SDCs in 8 cases
+
+Every bus differs by at most 0.002 ps, and every worst slack equals sign-off's. ``make
+handoff-sdc-check-demonstration`` (1.8 minutes) moved the ingress input budget 50 ps later in the top's
+``func`` SDC at SS, and the comparison failed on the four ingress buses, as it must::
+
+    FAIL: qra_top func SS: worst setup is -33.096 ps with the hand-off SDC and 16.904 ps with the project's
+    PASS: the comparison fails on the ingress buses, as it must
+
+Among the information sessions, the top read with the tile's early views beside its late ones has 4.917 ps
+of hold at FF, where sign-off, on the late views alone, reads 8.111 ps. ``make view-check``'s session with the
+early views names the path: ``g_tile[8].u_tile/bank_write_address[4]`` into bank 8's ``waddr_in[4]``, a tile
+output into a bank input that starts and ends at no port of the top. On release 1.0 the same reading was
+0.059 ps and untraced.
+
 Same databases as the earlier builds
 ------------------------------------
 
@@ -191,6 +226,8 @@ Top                                      release 1.0         release build
                                          (top-signoff-10)    (top-signoff-14)
 =======================================  ==================  ======================
 Sign-off verdict                         PASS, 29 checks     PASS, 29 checks
+Release bars                             PASS, 30 checks     PASS, 30 checks
+                                         (top-signoff-11)    (top-signoff-15)
 Setup, SS                                +17.017 ps          +16.904 ps
 Hold, FF                                 +6.522 ps           +8.111 ps
 Worst slew, SS                           304.0 ps            303.0 ps (313.0 at FF)

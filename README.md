@@ -20,12 +20,13 @@ project check passed after it. `signoff run --release` then passed at both level
 Release 1.1 is to be cut from commit 4ac05b7. From a clean checkout of it with an empty `build/`, one
 `make -k signoff` (3 hours 57 minutes on eight threads) built both levels to GDS and gave SIGNOFF PASS for
 the tile (27 checks, tile-signoff-15) and the top (29 checks, top-signoff-14), with +16.9 ps of setup at SS
-and +8.1 ps of hold at FF at the top, and every project check passed after it (own-checks-13). The tile's
-release bars passed (tile-signoff-16, 28 checks). The record run renewed `runs/signoff.csv`, which is
-committed as d132660 on top of 4ac05b7 (runs/release_1_1_build.rst). The top's release bars, `make
-handoff`, the view check and the hand-off SDC check of that build, and the second build of the same commit
-that shows two identical top databases, have not finished, so release 1.1 is not cut yet. The figures
-below are those of the 4ac05b7 build unless a row names release 1.0.
+and +8.1 ps of hold at FF at the top, and every project check passed after it (own-checks-13). The record
+run renewed `runs/signoff.csv`, which is committed as d132660 on top of 4ac05b7. On that checkout the
+release bars passed at both levels (tile-signoff-16, 28 checks; top-signoff-15, 30 checks), `make handoff`
+wrote the views with a manifest naming d132660, and the view check and the hand-off SDC check with its
+demonstration passed (runs/release_1_1_build.rst). The second build of the same commit from another clean
+checkout, which must give the same top databases through the ECO and GDS, has not run, so release 1.1 is
+not cut yet. The figures below are those of the 4ac05b7 build unless a row names release 1.0.
 
 ## Changes since release 1.0
 
@@ -72,7 +73,7 @@ row names another run.
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
 | Top sign-off | SIGNOFF PASS | PASS, 29 checks | top-signoff-14 | 4ac05b7 |
-| Top sign-off, release bars | SIGNOFF PASS | not yet run on this build; PASS, 30 checks on release 1.0 | top-signoff-11 | a2ba291 |
+| Top sign-off, release bars | SIGNOFF PASS | PASS, 30 checks | top-signoff-15 | 4ac05b7, `runs/signoff.csv` of d132660 |
 | Top setup slack, SS, 5% OCV | not negative | +16.9 ps | top-signoff-14 | 4ac05b7 |
 | Top hold slack, FF | not negative | +8.1 ps | top-signoff-14 | 4ac05b7 |
 | Top slew | at most 320 ps | 303.0 ps at SS (`place11762/A`), 313.0 ps at FF (`_27770_/B`) | top-signoff-14 | 4ac05b7 |
@@ -101,7 +102,7 @@ row names another run.
 | Straight bank crossings of the middle channel | every crossing | 904 of 904 | `make crossings-straight` in own-checks-13 | 4ac05b7 |
 | East turn, wire and buffers only | every connection | 556 of 556, 206 through buffers | `make crossings-straight` in own-checks-13 | 4ac05b7 |
 | Tile views against flat timing, hold | never better than flat | PASS: with the early views, the worst hop reads 3.2 ps (SS) and 2.8 ps (FF) less hold than flat | `make view-check` (view-check-2) | 4ac05b7 |
-| Hand-off SDCs against the project's | within 1 ps | not yet run on this build; 8 of 8 within 0.002 ps on release 1.0 | handoff-sdc-1 | a2ba291 views, 82d5b7a script |
+| Hand-off SDCs against the project's, worst setup and hold per level, mode and corner | within 1 ps | 8 of 8 within 0.002 ps; a 50 ps wrong ingress budget fails | `make -j 2 handoff-sdc-check` and its demonstration (handoff-sdc-2) | 4ac05b7 |
 | Top outline | about 2.7:1 | 750.16 x 277.29 um, 2.705:1 | `make check-top` on top-place-7 | a2ba291 |
 | Channels between tiles | at most 10 um | 9.96 um | `make check-top` on top-place-7 | a2ba291 |
 | Tile outline | 1.25 times taller than wide | 77.88 x 97.47 um, 1.2515 | `make check-tile` on the placed tile | a2ba291 |
@@ -179,13 +180,11 @@ The RTL is frozen at commit bc0cd3c. Closed:
 
 Open or weak:
 
-- **Release 1.1 has not been cut.** On the release build of 4ac05b7 the top's release bars, `make
-  handoff`, the view check, the hand-off SDC check and its demonstration had not finished when this
-  README was written, and the second build of the same commit from another clean checkout, which must give
-  the same top databases through the ECO and GDS (`make top-checksums`), has not run. The release build's
-  placement, scan chains and routed database are byte for byte those of the build of 24b1c5c, and its
-  ECO and final databases, DEF, netlist and GDS those of the trial on that build's route (top-eco-10,
-  top-vt-10), which is evidence for section 4 but not the build of one commit twice.
+- **Release 1.1 has not been cut.** The second build of 4ac05b7 from another clean checkout, which must
+  give the same top databases through the ECO and GDS (`make top-checksums`), has not run. The release
+  build's placement, scan chains and routed database are byte for byte those of the build of 24b1c5c, and
+  its ECO and final databases, DEF, netlist and GDS those of the trial on that build's route (top-eco-10,
+  top-vt-10), which is evidence for a repeatable build but not the build of one commit twice.
 - `net9919` holds the top's thinnest margins: 313.0 ps of slew at FF and the worst flat path (+5.4 ps at
   SS), whose far loads take 143 ps from their buffer, with two hold buffers on `s_axis_row_tvalid` on the
   setup path. A buffer tree for the row-load enable would take the cause away; it needs a new placement.
@@ -193,9 +192,10 @@ Open or weak:
   against -19.9 ps after it, on the build of 24b1c5c).
 - The tile tree's mean insertion delay is 188 ps at SS, 8 ps over its 180 ps share of the 595 ps target.
   The target across both levels is met (551.0 ps).
-- Read with the tile's early views beside its late ones, the top's worst hold at FF was 0.059 ps on
-  release 1.0, on a path that starts and ends at no port (handoff-sdc-1). Sign-off reads the late views
-  only. The path was not traced.
+- Read with the tile's early views beside its late ones, the top's worst hold at FF is 4.917 ps, against
+  8.111 ps at sign-off on the late views alone, on the path from tile 8's `bank_write_address[4]` into
+  bank 8 (handoff-sdc-2, view-check-2). Sign-off does not read the early views, so this margin is judged
+  by no sign-off check. On release 1.0 the same reading was 0.059 ps and untraced.
 - `tools/mutant_proofs.py` does not limit Yosys's threads, which starts up to 16 while it builds a miter,
   so the proofs' "one thread" holds only when `YOSYS_MAX_THREADS=1` is set, as in
   mutant-proofs-demonstration-3.

@@ -116,3 +116,5 @@ area in um2. Records are in the .rst files named in the last column.
 | crossings-bad-2 | qra_top | 4ac05b7 on top-vt-11's database | `make crossings-straight-demonstration` in own-checks-13: fails on the inverter and on the second load | | | | | | | | release_1_1_build.rst |
 | handoff-2 | both | d132660 (4ac05b7 with the renewed `runs/signoff.csv`), databases of tile-signoff-15 and top-signoff-14 | `make handoff`: views, SPEF, netlists, GDS and 12 corner SDCs, manifest naming d132660; 10.9 minutes on one job | | | | | | | | release_1_1_build.rst |
 | view-check-2 | both | 4ac05b7, views of handoff-2 | `make view-check`: PASS at SS and FF; views less flat -22.4 / -24.7 ps setup, -3.2 / -2.8 ps hold, east-turn hold -29.4 / -19.7 ps | | | | | | | | release_1_1_build.rst |
+| top-signoff-15 | qra_top | 4ac05b7 with `runs/signoff.csv` of d132660 (database of top-signoff-14) | `signoff --release`: PASS, 30 checks, `record` 19 of 19 | +16.9 `signoff` | 0 | +8.1 `signoff` | | 0 | 28,937 | 3,800 | release_1_1_build.rst |
+| handoff-sdc-2 | both | 4ac05b7, hand-off of handoff-2 | `make -j 2 handoff-sdc-check`: PASS, 8 of 8 within 0.002 ps, 28.5 minutes; demonstration fails on the ingress buses with a 50 ps wrong budget; early views beside late: top hold at FF 4.917 ps | +16.9 (top func SS) | | +8.1 (top func FF) | | | | | release_1_1_build.rst |
