@@ -34,8 +34,9 @@ not cut yet. The figures below are those of the 4ac05b7 build unless a row names
   which every port budget is a plain number against a named clock, with the reference register's late
   arrival folded into each `-max` delay and its early arrival into each `-min` delay. `make -j 2
   handoff-sdc-check` times every level and mode at SS and FF with both forms and found them within
-  0.002 ps on the design and on every port bus of release 1.0. Its demonstration fails on a 50 ps wrong
-  ingress budget (handoff-sdc-1, runs/handoff_sdc.rst).
+  0.002 ps on the design and on every port bus, on release 1.0 and on the release 1.1 build. Its
+  demonstration fails on a 50 ps wrong ingress budget (handoff-sdc-1, runs/handoff_sdc.rst; handoff-sdc-2,
+  runs/release_1_1_build.rst).
 - **Judged tile pins.** Every signal pin of the tile's views carries the tile's own limit (`max_transition`
   on inputs, 242 to 320 ps at SS, and `max_capacitance` on outputs). Sign-off times the top through these
   views, and without limits nothing judged a top net at a tile pin: on release 1.0 the flow read 1,664 ps
@@ -48,8 +49,8 @@ not cut yet. The figures below are those of the 4ac05b7 build unless a row names
   release 1.0 that tree read 1,676 ps at tile 8's `scan_en` buffer and missed hold by 5.3 ps at FF, and
   the flow now repairs its hold. The tile's own shift mode passes sign-off's timing with it
   (tile-signoff-12, whose `record` check fails only on the endpoint and exception counts that moved). On the
-  build of 24b1c5c, flat across both levels, every SE pin and clock-gate test pin settled with at least
-  5.6 ns of setup slack and at most 262.0 ps of slew at SS and FF (runs/release_1_1.rst).
+  release 1.1 build, flat across both levels, every SE pin and clock-gate test pin settled with at least
+  5.6 ns of setup slack and at most 262.0 ps of slew at SS and FF (runs/release_1_1_build.rst).
 - **A repeatable top build.** `optimize_mirroring` took nets of equal length in the order of their
   addresses in memory, so `row_occupancy[5]` came out R0 in one build and MY in another. The placement
   stage makes the same pass with ties taken by net id, and three runs rebuilt the release placement,
@@ -63,6 +64,10 @@ not cut yet. The figures below are those of the 4ac05b7 build unless a row names
   that only changed its Vt flavour keeps its wires; the ECO and Vt stages stop on any slew, capacitance or
   fanout miss on their own extracted wires; and the Vt stage swaps every path under 20 ps of setup plus
   the reference-register offset, for the flat run's later reference (runs/release_1_1.rst).
+- **Buffers allowed on the east turn.** With tile 8's input slew limit in its view, placement buffers 206
+  of the 556 turn connections. The crossing check lets a turn connection pass through non-inverting
+  buffers and nothing else, as the specification allows between tiles, and keeps the one-net straight
+  rule for the channel hops (runs/release_1_1.rst).
 
 ## Targets and results
 
