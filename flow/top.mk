@@ -75,7 +75,7 @@ $(TOP_DIR)/6_eco.odb: flow/eco_top.tcl $(TOP_SETUP) constraints/qra_top.func.sdc
 	$(call top_stage,$(TOP_OPENROAD) flow/eco_top.tcl,6_eco)
 
 # The Vt swap writes the final database with final.def, final.v and final.spef.
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def &: flow/vt_top.tcl $(TOP_SETUP) constraints/qra_top.func.sdc $(TOP_DIR)/6_eco.odb
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: flow/vt_top.tcl $(TOP_SETUP) constraints/qra_top.func.sdc $(TOP_DIR)/6_eco.odb
 	$(call top_stage,$(TOP_OPENROAD) flow/vt_top.tcl,7_vt)
 
 $(TOP_DIR)/8_report_%.rpt: flow/report_top.tcl $(TOP_SETUP) constraints/qra_top.func.sdc constraints/qra_top.shift.sdc $(TOP_DIR)/final.odb
