@@ -108,11 +108,16 @@ endmodule
 """
 
 
+# Each proof runs on one thread: read_slang otherwise starts a worker for each core, and Yosys may too.
+ONE_THREAD = dict(os.environ, YOSYS_MAX_THREADS="1")
+
+
 def run(command, log, cwd):
-    """Runs a command under /usr/bin/time -v; returns exit code, seconds and peak kB."""
+    """Runs a command on one thread under /usr/bin/time -v; returns exit code, seconds and peak kB."""
     start = time.time()
     with open(log, "w") as stream:
-        code = subprocess.call(["/usr/bin/time", "-v"] + command, stdout=stream, stderr=subprocess.STDOUT, cwd=cwd)
+        code = subprocess.call(["/usr/bin/time", "-v"] + command, stdout=stream, stderr=subprocess.STDOUT, cwd=cwd,
+                               env=ONE_THREAD)
     seconds = time.time() - start
     text = open(log).read()
     peak = re.search(r"Maximum resident set size \(kbytes\): (\d+)", text)
@@ -139,7 +144,7 @@ def elaborate(design, source, folder, label):
     json_path = os.path.join(folder, label + ".json")
     script = "\n".join([
         "read_verilog -lib {}".format(stub),
-        "read_slang -D SYNTHESIS {} --top {}".format(" ".join(os.path.join(source, f) for f in files), top),
+        "read_slang --threads 1 -D SYNTHESIS {} --top {}".format(" ".join(os.path.join(source, f) for f in files), top),
         "hierarchy -top {}".format(top),
         "proc",
         "flatten",
