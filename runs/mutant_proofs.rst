@@ -288,6 +288,27 @@ Verdict        DEMONSTRATION FAIL, 1 of 4 not shown        DEMONSTRATION PASS
 The replay shows one sequence on one tile index. It says nothing about the engines, which still do not
 decide the free-28 miter, and the sequence must be written again if the rotator's latency changes.
 
+One thread a proof
+~~~~~~~~~~~~~~~~~~
+
+The proofs and the demonstration are meant to run on one thread each, two at a time. Up to a20a963 the
+script left that to the caller: sampled every 2 s, the Yosys step that reads the RTL ran 16 threads, which
+are ``read_slang``'s parsing workers, and ``YOSYS_MAX_THREADS=1`` in the environment did not stop them. The
+script of a269dee passes ``--threads 1`` to ``read_slang`` and runs every step with ``YOSYS_MAX_THREADS=1``. On a
+clean clone of a20a963 with that script (RTL unchanged since a2ba291), each command under ``taskset -c 13,14``
+with no thread setting of its own and a top build on eight threads beside it, every one of 241
+samples of the Yosys process's thread count read 1, and the verdicts are those above:
+
+==============================  ===========================================================  ===========  =========
+Run                             Result                                                       Wall clock   Peak (MB)
+==============================  ===========================================================  ===========  =========
+mutant-proofs-demonstration-4   ``make mutant-proofs-demonstration``: DEMONSTRATION PASS;    5 min 18 s   519
+                                caught-25, free-94, free-104 and free-28 rise in cycles 34,
+                                1, 4 and 69, control-28 stays low
+mutant-proofs-2                 ``make -j 2 mutant-proofs``: 9 of 9 proved, each by the      10 min 45 s  517
+                                engine named above
+==============================  ===========================================================  ===========  =========
+
 Limits
 ------
 

@@ -125,7 +125,7 @@ row names another run.
 | Control mutants caught, top | 70% of 20 | 18 of 20 (90%) | top-signoff-14 | 4ac05b7 |
 | Mutants caught, tile | 85% of 30 | 30 of 30 | tile-signoff-15 | 4ac05b7 |
 | Control mutants caught, tile | 70% of 20 | 20 of 20 | tile-signoff-15 | 4ac05b7 |
-| Top mutant survivors that change nothing the top reads | every survivor | 4 of 4, 9 proofs at the tile's ports | `make -j 2 mutant-proofs` (mutant-proofs-1) | RTL of a2ba291 |
+| Top mutant survivors that change nothing the top reads | every survivor | 4 of 4, 9 proofs at the tile's ports | `make -j 2 mutant-proofs` (mutant-proofs-2) | RTL of a2ba291, script of a269dee |
 
 ## Status
 
@@ -157,6 +157,11 @@ The RTL is frozen at commit bc0cd3c. Closed:
   in cycle 69 on a hand-written input sequence replayed on it and accepted by ABC's `read_cex`, while the
   same sequence keeps the tile-against-itself miter low in all 80 cycles (runs/mutant_proofs.rst). One
   sequence at one tile index shows it, so a change of the rotator's latency needs a new sequence.
+- one thread a proof (a269dee): `tools/mutant_proofs.py` passes `--threads 1` to `read_slang`, which had
+  started 16 parsing workers whatever the caller set, and runs every step with `YOSYS_MAX_THREADS=1`. On a
+  clean clone of a20a963 with that script every sample of the Yosys thread count read 1, the
+  demonstration passed in 5 min 18 s (mutant-proofs-demonstration-4) and `make -j 2 mutant-proofs` proved
+  9 of 9 in 10 min 45 s (mutant-proofs-2, runs/mutant_proofs.rst).
 
 - the release 1.1 build of 4ac05b7 (runs/release_1_1_build.rst): both levels from a clean checkout to
   GDS with one `make -k signoff`, SIGNOFF PASS at both (tile-signoff-15, top-signoff-14), the tile's
@@ -201,9 +206,6 @@ Open or weak:
   8.111 ps at sign-off on the late views alone, on the path from tile 8's `bank_write_address[4]` into
   bank 8 (handoff-sdc-2, view-check-2). Sign-off does not read the early views, so this margin is judged
   by no sign-off check. On release 1.0 the same reading was 0.059 ps and untraced.
-- `tools/mutant_proofs.py` does not limit Yosys's threads, which starts up to 16 while it builds a miter,
-  so the proofs' "one thread" holds only when `YOSYS_MAX_THREADS=1` is set, as in
-  mutant-proofs-demonstration-3.
 
 ## Tools
 
@@ -224,7 +226,7 @@ Its steps run side by side (`make -j 4`). It took 14, 16 and 16 minutes on clean
 472a3cb and 82d5b7a, 19 minutes at 377cfdd with layout runs beside it, and 13 minutes at 7c60105.
 
 `make -j 2 mutant-proofs` proves that the top's four mutant survivors change nothing the top reads. It takes
-about 16 minutes on two threads, so it stays out of CI, and `make mutant-proofs-demonstration` runs the
+about 11 minutes on two threads, so it stays out of CI, and `make mutant-proofs-demonstration` runs the
 miters that must rise.
 
 `make -k signoff` builds both levels from a clean checkout to GDS, runs `signoff --record` on each and then

@@ -118,3 +118,5 @@ area in um2. Records are in the .rst files named in the last column.
 | view-check-2 | both | 4ac05b7, views of handoff-2 | `make view-check`: PASS at SS and FF; views less flat -22.4 / -24.7 ps setup, -3.2 / -2.8 ps hold, east-turn hold -29.4 / -19.7 ps | | | | | | | | release_1_1_build.rst |
 | top-signoff-15 | qra_top | 4ac05b7 with `runs/signoff.csv` of d132660 (database of top-signoff-14) | `signoff --release`: PASS, 30 checks, `record` 19 of 19 | +16.9 `signoff` | 0 | +8.1 `signoff` | | 0 | 28,937 | 3,800 | release_1_1_build.rst |
 | handoff-sdc-2 | both | 4ac05b7, hand-off of handoff-2 | `make -j 2 handoff-sdc-check`: PASS, 8 of 8 within 0.002 ps, 28.5 minutes; demonstration fails on the ingress buses with a 50 ps wrong budget; early views beside late: top hold at FF 4.917 ps | +16.9 (top func SS) | | +8.1 (top func FF) | | | | | release_1_1_build.rst |
+| mutant-proofs-demonstration-4 | qra_tile | RTL of a2ba291, script of a269dee on a clone of a20a963 | `make mutant-proofs-demonstration` with Yosys on one thread (241 samples): DEMONSTRATION PASS, as mutant-proofs-demonstration-3; 5 min 18 s, 519 MB | | | | | | | | mutant_proofs.rst |
+| mutant-proofs-2 | qra_tile, qra_sequencer | RTL of a2ba291, script of a269dee on a clone of a20a963 | `make -j 2 mutant-proofs` with Yosys on one thread: 9 of 9 proved; 10 min 45 s, 517 MB | | | | | | | | mutant_proofs.rst |
