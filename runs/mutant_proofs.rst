@@ -234,8 +234,16 @@ Tile 15 vectors (3.0, 1.0) and both designs write R as ``32'h3298B076`` in cycle
 the loop and writes it to the bank, so in cycle 69 ``bank_write_data`` is ``32'h00000000`` in the tile and
 ``32'h00000007`` in the mutant. These values come from a Yosys ``sim`` replay of ``witness-28.aiw`` on the
 miter netlist just before ``write_aiger``. That replay also shows ``bank_read_enable``,
-``bank_read_address`` and ``bank_write_enable`` unknown for the whole run, which ABC's two-valued check
-does not depend on; the cause was not found. In a scratch run of the script with the cycle 35 wave taken out,
+``bank_read_address`` and ``bank_write_enable`` unknown for the whole run. Nothing inside the tile reads
+these three registers, and they take the same inputs and start value in both copies, so the miter script's
+first ``opt -fast`` merges each pair, their comparison bits become constant 0, and ``opt_clean`` removes the
+registers. The port names are left on wires that nothing drives, which ``sim`` shows as unknown, and
+``miter.aig`` compares these outputs nowhere, which is sound since both copies compute them alike.
+Replayed on the netlist just after ``check -assert``, before any ``opt``, the same witness gives all three
+known in every cycle: ``bank_read_enable`` high in cycle 2, ``bank_write_enable`` in cycles 35 and 69, and
+``bank_read_address`` 7 in cycles 2 and 36, with the miter output as ``&sim`` gives it in cycles 0 to 69.
+The tile clears both enables through its reset register and loads the address from ``chain_in_slot`` and
+``chain_in_pass`` in every cycle, so the unknowns come from the point of the replay and not from the tile. In a scratch run of the script with the cycle 35 wave taken out,
 the free-28 miter stayed low in all 80 cycles, so the rise needs the residual read.
 
 The sequence must also leave a miter without the mutation low. ``control-28`` builds the tile against
