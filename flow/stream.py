@@ -52,5 +52,8 @@ if vias == 0:
 if errors:
     sys.exit(f"stream: {errors} errors")
 
-merged.write(stream)
+# The GDS carries no dates, so that two builds of one commit give the same file.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+merged.write(stream, save)
 print(f"stream: {stream}, {merged.cells()} cells, {vias} via cells")
