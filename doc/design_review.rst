@@ -280,11 +280,12 @@ The status column says which findings have reached that point, and reads
      - Three placements that rebuilt the release placement, chains and tree
        bit for bit (runs/top_rebuild.rst), and two full builds compared by
        ``make top-checksums``
-     - open: the release build of 4ac05b7 repeated the placement, chains
-       and routed database of the build of 24b1c5c byte for byte, and the
-       ECO and final databases of the trial on that route
-       (runs/release_1_1_build.rst); the second build of one commit has
-       not run
+     - closed: two builds of 4ac05b7 from clean checkouts, the second run
+       alone, gave the same ``make top-checksums`` file (placement DEF,
+       chains, final DEF, netlist and GDS), and 78 of the 83 databases,
+       netlists, views and reports that both wrote are byte for byte the
+       same, the rest differing only in dates (top-vt-11, top-vt-12,
+       runs/release_1_1_build.rst)
    * - 24
      - With tile 8's input slew limit in its view, placement put a buffer on
        206 of the 556 east-turn connections, and the straight-crossing check,

@@ -1,13 +1,14 @@
 Release 1.1: the release build of 4ac05b7
 =========================================
 
-This is the build from which release 1.1 is to be cut. It is commit 4ac05b7, which holds every flow change
+This is the build of release 1.1, commit 4ac05b7, which holds every flow change
 that followed the candidate build of 24b1c5c (runs/release_1_1.rst): the shift-mode listing of the core
 reset's crossing, the ECO that keeps wide nets and judges its own wires, the Vt stage's larger margin, and
 the crossing check's rule for buffers on the east turn. Both levels passed sign-off and every project check
 passed, in one ``make -k signoff``, and then the release bars at both levels, ``make handoff``, the view
-check and the hand-off SDC check with its demonstration. The second build of the same commit, which section
-4 of the release asks for, has not run. Each figure names the run that printed it.
+check and the hand-off SDC check with its demonstration. A second build of the same commit from another
+clean checkout, run alone afterwards, gave the same databases through the ECO and GDS (section "The second
+build"). Each figure names the run that printed it.
 
 The run
 -------
@@ -215,8 +216,63 @@ top-vt-10). The route's SPEF differs only in its ``*DATE`` line. ``make top-chec
     eddd37b2518fed9b08a0748b21ca3901ee0a34fe2e0b1fc88557d3bd6dad4919  final.gds
 
 These are two clean builds of two commits with the same flow up to the route, so they show the placement and
-route repeat. The second build from another clean checkout of 4ac05b7 itself, through the ECO and GDS, has
-not run yet.
+route repeat.
+
+The second build
+----------------
+
+The second build of 4ac05b7 ran alone on the machine, with no sign-off run beside it, from a fresh clone of
+4ac05b7 in another folder, ``build/`` linked to an empty folder and the locked limits beside it. The command
+was ``make -j 2 top-gds THREADS=8 && make top-checksums THREADS=8``, from 16:21:40 to 18:29:21 UTC
+(2 hours 8 minutes): the tile through its GDS and its slow and fast views, and the top from synthesis
+through the ECO, the Vt swap and the GDS. Memory in use peaked at 26,726 MB (sampled every 30 s) at 18:24,
+in the ECO. ``make top-checksums`` alone could not start it: the Vt stage's rule did not name ``final.v``,
+so make had no rule for it from an empty ``build/``. a20a963 names it, and this build ran ``top-gds``
+first, which writes it.
+
+``make top-checksums`` wrote the file above, and ``diff`` against the first build's file is empty::
+
+    4c41933cdbab978a155299f625d15cb5950a3cdfd10693ec9c95e4c9330c180d  3_place.def
+    910056bf41cf8078cc8abbe0eb572f4a399d94d5201d5d983b35aafcf6b22e46  scan_chains.txt
+    687353b452f74380cf6a9fecb081747f949e61a4dc48531ba25961000d637515  final.def
+    cdd19d96ac4499a744e0e18455e0c3decd4fb085fa76a611fcacb16acd571d3f  final.v
+    eddd37b2518fed9b08a0748b21ca3901ee0a34fe2e0b1fc88557d3bd6dad4919  final.gds
+
+Beyond the five checksums, ``cmp`` compared every database, DEF, netlist, SPEF, GDS, view, LEF, chain list and
+report that both builds wrote in the two levels' folders, 83 files in all. 78 are byte for byte the same,
+among them all 22 databases from the floorplans to the top's ``6_eco.odb`` and ``final.odb``, the tile's
+DEF, netlist, LEF and slow and fast views, and the 41 reports. The four SPEFs (the tile's, and the top's
+after the route, the ECO and the Vt swap) differ only in their ``*DATE`` line. The tile's GDS differs in 846
+bytes, all in its date records: read and written again without dates, the two files are the same. The tile's
+stream now writes no dates, as the top's did already (4e67b39), so from that commit the tile's GDS also
+compares by checksum. The Vt stage's log reads ``414 cells swapped to SLVT, 0 swaps undone for hold; setup
+17.6 ps at SS, hold 8.1 ps at FF`` in both builds.
+
+Stage times of the second build, from the last line of each stage's log:
+
+========  ======================  ==========  =================
+Level     Stage                   Time (min)  Peak memory (GiB)
+========  ======================  ==========  =================
+qra_tile  synthesis and scan      0.8         0.7
+qra_tile  floorplan, pins, grid   0.8         0.9
+qra_tile  placement and stitch    1.5         1.2
+qra_tile  tree                    1.1         1.0
+qra_tile  route                   23.1        11.2
+qra_tile  fill, finish, stream    0.8         1.5
+qra_tile  two timing views        2.7         0.8
+qra_top   synthesis               0.8         0.2
+qra_top   floorplan to grid       0.3         0.7
+qra_top   placement               5.5         3.1
+qra_top   scan                    0.6         1.4
+qra_top   tree                    3.8         1.8
+qra_top   global route            11.2        3.1
+qra_top   route                   40.3        18.7
+qra_top   ECO                     33.1        25.2
+qra_top   Vt swap                 3.1         6.6
+qra_top   stream                  0.4         1.6
+========  ======================  ==========  =================
+
+The stages ran faster than in the first build, which had other runs beside them.
 
 Against release 1.0
 -------------------
@@ -253,8 +309,6 @@ shift mode's free ``scan_en``.
 Left open
 ---------
 
-- The second build of 4ac05b7 from another clean checkout, through the ECO and GDS, compared by ``make
-  top-checksums``.
 - ``net9919``, the ingress's 117-pin row-load enable, holds the thinnest margins of the top: 313.0 ps of
   slew at FF and the worst flat path (+5.4 ps at SS), whose far loads take 143 ps from their buffer. A
   buffer tree for that net would take the cause away. It needs a new placement, so it is left for a later

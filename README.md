@@ -17,16 +17,22 @@ built both levels to GDS and gave SIGNOFF PASS for the tile (27 checks, tile-sig
 project check passed after it. `signoff run --release` then passed at both levels (tile-signoff-11,
 28 checks; top-signoff-11, 30 checks). The run is recorded in runs/release.rst.
 
-Release 1.1 is to be cut from commit 4ac05b7. From a clean checkout of it with an empty `build/`, one
+Release 1.1 is commit 4ac05b7, with the `runs/signoff.csv` that its record run renewed in d132660. From a
+clean checkout of it with an empty `build/`, one
 `make -k signoff` (3 hours 57 minutes on eight threads) built both levels to GDS and gave SIGNOFF PASS for
 the tile (27 checks, tile-signoff-15) and the top (29 checks, top-signoff-14), with +16.9 ps of setup at SS
 and +8.1 ps of hold at FF at the top, and every project check passed after it (own-checks-13). The record
 run renewed `runs/signoff.csv`, which is committed as d132660 on top of 4ac05b7. On that checkout the
 release bars passed at both levels (tile-signoff-16, 28 checks; top-signoff-15, 30 checks), `make handoff`
 wrote the views with a manifest naming d132660, and the view check and the hand-off SDC check with its
-demonstration passed (runs/release_1_1_build.rst). The second build of the same commit from another clean
-checkout, which must give the same top databases through the ECO and GDS, has not run, so release 1.1 is
-not cut yet. The figures below are those of the 4ac05b7 build unless a row names release 1.0.
+demonstration passed (runs/release_1_1_build.rst). A second build of 4ac05b7 from another clean
+checkout, run alone, gave the same top databases through the ECO and GDS: its `make top-checksums` file
+(placement DEF, scan chains, final DEF, netlist and GDS) equals the first build's, and 78 of the 83
+databases, netlists, views and reports that both builds wrote are byte for byte the same, the other five
+differing only in their dates (top-vt-12). The figures below are those of the first 4ac05b7 build unless a
+row names release 1.0. The commits after 4ac05b7 change no stage's result: a20a963 lets `make
+top-checksums` start from an empty `build/`, 4e67b39 writes the tile's GDS without dates, and a269dee runs
+the mutant proofs on one thread.
 
 ## Changes since release 1.0
 
@@ -58,7 +64,8 @@ not cut yet. The figures below are those of the 4ac05b7 build unless a row names
   builds are compared by, and the GDS carries no dates. The ECO and Vt stages pick their reference
   registers on extracted wires, as sign-off does, and the ECO stage stops on any router marker and keeps
   its database. `make handoff` refuses a checkout with uncommitted changes, so its manifest
-  names the commit that holds `runs/signoff.csv`.
+  names the commit that holds `runs/signoff.csv`. Two builds of 4ac05b7 from clean checkouts gave the
+  same placement, chains, ECO database, final DEF, netlist and GDS (top-vt-11, top-vt-12).
 - **An ECO that keeps wide nets and judges its own wires.** A cell on a net of more than 64 pins that the
   ECO's setup or hold repair resizes gets its master back, so the net keeps the route stage's tree; a cell
   that only changed its Vt flavour keeps its wires; the ECO and Vt stages stop on any slew, capacitance or
@@ -169,6 +176,13 @@ The RTL is frozen at commit bc0cd3c. Closed:
   at SS (+5.4 ps), the scan-enable tree across both levels (setup at least +5,641.3 ps, slew at most
   262.0 ps at SS and FF), and the crossing check with the east turn's buffers (556 of 556, 206 through
   buffers) and its demonstration on two bad copies (crossings-bad-2)
+- a repeatable top build: the second build of 4ac05b7, from another clean checkout and alone on the
+  machine (`make -j 2 top-gds THREADS=8`, 2 hours 8 minutes, peak 26.7 GB), gave a `make top-checksums`
+  file equal to the first build's. All 22 databases from the floorplans to the top's `6_eco.odb` and
+  `final.odb`, the tile's DEF, netlist, LEF and views, and 41 reports are byte for byte the same; the
+  four SPEFs differ only in their `*DATE` line and the tile's GDS only in its date records, which the
+  tile's stream no longer writes (4e67b39). The Vt stage's log reads 414 cells swapped, +17.6 ps at SS
+  and +8.1 ps at FF, in both (runs/release_1_1_build.rst, review finding 23).
 - slew on wide nets after the ECO: on the build of 24b1c5c the ECO's setup repair upsized one of the 117
   loads of `net9919` (the ingress's row-load enable), the net was routed anew, and 45 of its pins reached
   351.9 ps at FF (top-signoff-12). The ECO now gives cells on nets of more than 64 pins their masters back
@@ -190,11 +204,6 @@ The RTL is frozen at commit bc0cd3c. Closed:
 
 Open or weak:
 
-- **Release 1.1 has not been cut.** The second build of 4ac05b7 from another clean checkout, which must
-  give the same top databases through the ECO and GDS (`make top-checksums`), has not run. The release
-  build's placement, scan chains and routed database are byte for byte those of the build of 24b1c5c, and
-  its ECO and final databases, DEF, netlist and GDS those of the trial on that build's route (top-eco-10,
-  top-vt-10), which is evidence for a repeatable build but not the build of one commit twice.
 - `net9919` holds the top's thinnest margins: 313.0 ps of slew at FF and the worst flat path (+5.4 ps at
   SS), whose far loads take 143 ps from their buffer, with two hold buffers on `s_axis_row_tvalid` on the
   setup path. A buffer tree for the row-load enable would take the cause away; it needs a new placement.

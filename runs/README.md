@@ -120,3 +120,9 @@ area in um2. Records are in the .rst files named in the last column.
 | handoff-sdc-2 | both | 4ac05b7, hand-off of handoff-2 | `make -j 2 handoff-sdc-check`: PASS, 8 of 8 within 0.002 ps, 28.5 minutes; demonstration fails on the ingress buses with a 50 ps wrong budget; early views beside late: top hold at FF 4.917 ps | +16.9 (top func SS) | | +8.1 (top func FF) | | | | | release_1_1_build.rst |
 | mutant-proofs-demonstration-4 | qra_tile | RTL of a2ba291, script of a269dee on a clone of a20a963 | `make mutant-proofs-demonstration` with Yosys on one thread (241 samples): DEMONSTRATION PASS, as mutant-proofs-demonstration-3; 5 min 18 s, 519 MB | | | | | | | | mutant_proofs.rst |
 | mutant-proofs-2 | qra_tile, qra_sequencer | RTL of a2ba291, script of a269dee on a clone of a20a963 | `make -j 2 mutant-proofs` with Yosys on one thread: 9 of 9 proved; 10 min 45 s, 517 MB | | | | | | | | mutant_proofs.rst |
+| top-place-14 | qra_top | 4ac05b7, second clean checkout, run alone | placement; DEF and database identical to top-place-13's | -6.3 | -6.3 | | | | | | release_1_1_build.rst |
+| top-cts-15 | qra_top | 4ac05b7, second clean checkout, run alone | clock tree; database identical to top-cts-14's | +20.4 | 0 | +14.8 | | | 28,303 | 3,741 | release_1_1_build.rst |
+| top-groute-4 | qra_top | 4ac05b7, second clean checkout, run alone | global route; database identical to top-groute-3's | -78.1 | -5158 | -5.6 | 0 | | 28,934 | 3,799 | release_1_1_build.rst |
+| top-route-11 | qra_top | 4ac05b7, second clean checkout, run alone | detailed route, extracted; database identical to top-route-10's, SPEF but for its date | -39.8 | -3128 | +1.1 | | 0 router markers | 28,934 | 3,799 | release_1_1_build.rst |
+| top-eco-12 | qra_top | 4ac05b7, second clean checkout, run alone | ECO; database identical to top-eco-11's | -4.5 | -32 | +5.8 | | 0 router markers, no electrical miss | 28,937 | 3,800 | release_1_1_build.rst |
+| top-vt-12 | qra_top | 4ac05b7, second clean checkout, run alone | Vt swap (414 cells), reports, GDS; `make top-checksums` equal to top-vt-11's, 78 of 83 files byte for byte the same, 5 differing only in dates | +17.6 (Vt stage's log) | 0 | +8.1 (Vt stage's log) | | no electrical miss | 28,937 | 3,800 | release_1_1_build.rst |
