@@ -245,7 +245,11 @@ DEF, netlist, LEF and slow and fast views, and the 41 reports. The four SPEFs (t
 after the route, the ECO and the Vt swap) differ only in their ``*DATE`` line. The tile's GDS differs in 846
 bytes, all in its date records: read and written again without dates, the two files are the same. The tile's
 stream now writes no dates, as the top's did already (4e67b39), so from that commit the tile's GDS also
-compares by checksum. The Vt stage's log reads ``414 cells swapped to SLVT, 0 swaps undone for hold; setup
+compares by checksum. In the second build's checkout moved to bee2529, make reran only the two streams:
+the tile's GDS came out as ``76589c4b…`` (SHA-256), equal to the dated file but for its dates, and the
+top's as ``eddd37b2…`` again, so ``make top-checksums`` is unchanged. ``signoff run signoff/qra_tile.toml
+--only drc,lvs -j 8`` on that tile GDS passed both (tile-signoff-17: ``lvs`` 7 of 7, ``drc`` 3 of 3, in 3
+minutes). The Vt stage's log reads ``414 cells swapped to SLVT, 0 swaps undone for hold; setup
 17.6 ps at SS, hold 8.1 ps at FF`` in both builds.
 
 Stage times of the second build, from the last line of each stage's log:

@@ -232,7 +232,8 @@ CI runs it through `.ci/run`. It checks the bench cases against the model, runs 
 four-state run, and the testbench with coverage and mutants through `signoff`, takes the tile through
 placement with `signoff --early` and its floorplan check, and runs `signoff --early` on the synthesised top.
 Its steps run side by side (`make -j 4`). It took 14, 16 and 16 minutes on clean clones at 59d7546,
-472a3cb and 82d5b7a, 19 minutes at 377cfdd with layout runs beside it, and 13 minutes at 7c60105.
+472a3cb and 82d5b7a, 19 minutes at 377cfdd with layout runs beside it, and 13 minutes at 7c60105 and
+at bee2529.
 
 `make -j 2 mutant-proofs` proves that the top's four mutant survivors change nothing the top reads. It takes
 about 11 minutes on two threads, so it stays out of CI, and `make mutant-proofs-demonstration` runs the

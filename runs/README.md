@@ -126,3 +126,4 @@ area in um2. Records are in the .rst files named in the last column.
 | top-route-11 | qra_top | 4ac05b7, second clean checkout, run alone | detailed route, extracted; database identical to top-route-10's, SPEF but for its date | -39.8 | -3128 | +1.1 | | 0 router markers | 28,934 | 3,799 | release_1_1_build.rst |
 | top-eco-12 | qra_top | 4ac05b7, second clean checkout, run alone | ECO; database identical to top-eco-11's | -4.5 | -32 | +5.8 | | 0 router markers, no electrical miss | 28,937 | 3,800 | release_1_1_build.rst |
 | top-vt-12 | qra_top | 4ac05b7, second clean checkout, run alone | Vt swap (414 cells), reports, GDS; `make top-checksums` equal to top-vt-11's, 78 of 83 files byte for byte the same, 5 differing only in dates | +17.6 (Vt stage's log) | 0 | +8.1 (Vt stage's log) | | no electrical miss | 28,937 | 3,800 | release_1_1_build.rst |
+| tile-signoff-17 | qra_tile | bee2529 on the second build's tile (GDS written again without dates) | `signoff --only drc,lvs`: PARTIAL, 2 of 2 pass (`lvs` 7 of 7, `drc` 3 of 3) | | | | | 0 | | | release_1_1_build.rst |
