@@ -18,9 +18,8 @@ project check passed after it. `signoff run --release` then passed at both level
 28 checks; top-signoff-11, 30 checks). The run is recorded in runs/release.rst.
 
 Release 1.1 is commit 4ac05b7, with the `runs/signoff.csv` that its record run renewed in d132660. From a
-clean checkout of it with an empty `build/`, one
-`make -k signoff` (3 hours 57 minutes on eight threads) built both levels to GDS and gave SIGNOFF PASS for
-the tile (27 checks, tile-signoff-15) and the top (29 checks, top-signoff-14), with +16.9 ps of setup at SS
+clean checkout of it with an empty `build/`, one `make -k signoff` (3 hours 57 minutes on eight threads)
+built both levels to GDS and gave SIGNOFF PASS for the tile (27 checks, tile-signoff-15) and the top (29 checks, top-signoff-14), with +16.9 ps of setup at SS
 and +8.1 ps of hold at FF at the top, and every project check passed after it (own-checks-13). The record
 run renewed `runs/signoff.csv`, which is committed as d132660 on top of 4ac05b7. On that checkout the
 release bars passed at both levels (tile-signoff-16, 28 checks; top-signoff-15, 30 checks), `make handoff`
@@ -30,9 +29,10 @@ checkout, run alone, gave the same top databases through the ECO and GDS: its `m
 (placement DEF, scan chains, final DEF, netlist and GDS) equals the first build's, and 78 of the 83
 databases, netlists, views and reports that both builds wrote are byte for byte the same, the other five
 differing only in their dates (top-vt-12). The figures below are those of the first 4ac05b7 build unless a
-row names release 1.0. The commits after 4ac05b7 change no stage's result: a20a963 lets `make
-top-checksums` start from an empty `build/`, 4e67b39 writes the tile's GDS without dates, and a269dee runs
-the mutant proofs on one thread.
+row names release 1.0. The commits after 4ac05b7 change no layout and no figure: a20a963 lets `make
+top-checksums` start from an empty `build/`, 4e67b39 writes the tile's GDS without its date records (the
+top's GDS is unchanged, and the tile's DRC and LVS pass on it, tile-signoff-17), and a269dee runs the
+mutant proofs on one thread.
 
 ## Changes since release 1.0
 
