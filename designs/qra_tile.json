@@ -45,7 +45,7 @@
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.g_tile[0].u_tile",
+    "instance": "dut.g_tile[15].u_tile",
     "plusargs": [
       "+test=workload",
       "+test=stalls",
