@@ -26,6 +26,7 @@
     "files": [
       "sim/fakeregfile_128x64.sv",
       "rtl/qra_sync.sv",
+      "rtl/qra_bank_clock_gate.sv",
       "rtl/qra_bank.sv",
       "rtl/qra_sequencer_rows.sv",
       "rtl/qra_sequencer_entries.sv",

@@ -4,6 +4,7 @@
     "rtl/qra_pkg.sv",
     "rtl/qra_sync.sv",
     "rtl/qra_clock_gate.sv",
+    "rtl/qra_bank_clock_gate.sv",
     "rtl/qra_bank.sv",
     "rtl/qra_tile_adder.sv",
     "rtl/qra_rotator.sv",

@@ -603,6 +603,80 @@ At 12 tiles words 6 and 7 of each slot are unused. The wrapper writes the
 synchronous, and the data are valid in the cycle after the address. The kit's
 Verilog model of the macro has other ports, so the project has a behavioural
 model of the macro, which flags a read of a word in the cycle it is written.
+The model arms that check once both enables have been known low together,
+which happens in reset. It is armed on the enables' level and not at a clock
+edge, because with gated bank clocks no read clock edge comes while both
+enables are low.
+
+Gated bank clocks
+-----------------
+
+The macro's Liberty view charges about 1.35 pJ of internal power on every
+rising and falling edge of ``rclk`` and of ``wclk``, whether or not the port
+is enabled. Four edges a cycle at 1.0667 GHz give about 5.7 mW a bank, while
+the bench workload reads and writes each bank in under a third of its cycles
+on average. The wrapper therefore gates ``rclk`` with the read enable and
+``wclk`` with the write enable, each through its own integrated clock gate
+(``qra_bank_clock_gate``). The gate's latch takes the enable while ``clk`` is
+low and passes the next rising edge, which is the edge at which the macro
+takes the address, so a read or write happens in exactly the cycle it did
+with a free-running clock. The macro's own enables stay connected, and they
+still decide whether the port acts.
+
+The gate is sized for the macro's clock pin, which presents about 25 fF at
+the end of a short wire. Clock gates are kept from every repair step of the
+flow, so the cell is fixed in the wrapper. From the kit's tables, with a
+40 ps input edge and 25 fF of load:
+
+.. list-table:: Clock gates into one macro clock pin
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Cell
+     - Delay SS (ps)
+     - Slew SS (ps)
+     - Delay FF (ps)
+     - Slew FF (ps)
+   * - ``ICGx1_ASAP7_75t_R``
+     - 183.6
+     - 356.6
+     - 78.5
+     - 149.5
+   * - ``ICGx4_ASAP7_75t_R``
+     - 76.0
+     - 95.1
+     - 37.9
+     - 41.2
+   * - ``ICGx4_ASAP7_75t_L``
+     - 58.5
+     - 77.8
+     - 30.8
+     - 36.9
+   * - ``ICGx4_ASAP7_75t_SL``
+     - 47.9
+     - 67.6
+     - 26.7
+     - 34.3
+
+ICGx1 would break the macro's own 227 ps pin limit and the design's 320 ps
+limit at SS. We use ``ICGx4_ASAP7_75t_SL``. It is the fastest of the ICGx4
+class, its delay moves from SS to FF in about the same ratio as the SLVT
+buffers of the clock tree, so the bank pins follow the tiles from corner to
+corner, and its clock pin loads the bank head with about 2 fF. Each gate is
+placed beside its macro clock pin in the bank pair's gap, on the pair's
+clock head.
+
+The gate's test enable is tied low in both modes. The macro is on no scan
+chain, so shift never needs its clock, and in shift mode the bank's enables,
+which come from tile registers, decide its edges just as they decide its
+reads and writes. The bank contents are not kept across a shift, as before.
+
+The enable must reach its gate before the rising edge at which the macro
+takes the address. The gate's clock pin sees that edge earlier than the macro
+by the gate's delay, so the enable's path is shorter than the address's by
+that delay plus the gate's setup. Every enable comes straight from a tile
+register (through the south tile's feedthrough for a north bank), so this is a
+short path at the top.
 
 A tile issues a wave's bank reads and writes from the tag it carries, and the
 top adds only the egress read steering and the write mask. The kit gives the
@@ -653,7 +727,9 @@ The modes are ``func`` and ``shift``. In shift mode both clocks run at 100 MHz
 and ``scan_en`` is high. Clock gates (``qra_clock_gate`` around
 ``ICGx1_ASAP7_75t_R``, with ``scan_en`` as test enable) sit on each rotator
 stage's data registers, enabled when the stage before holds a wave that uses
-the rotator, and on the write enables of the residual entries.
+the rotator, and on the write enables of the residual entries. At the top,
+each bank's ``rclk`` and ``wclk`` have a gate of their own (``ICGx4``, test
+enable tied low, see Gated bank clocks).
 
 Scan
 ----
@@ -849,9 +925,11 @@ tile pin is nearest, and the west strip is split at the root's height into a
 southern group on column 0's south tap and a northern group on the first north
 tile's tap. Each group has a head buffer beside its tap, with delay buffers in
 front of it that bring its mean arrival to the tiles' mean register arrival.
-Each bank pair has a head of its own in the pair's gap, aimed at the tiles'
-earliest registers, because every bank input comes straight from a tile
-register and the bank needs 50 ps of hold.
+Each bank pair has a head of its own in the pair's gap, which drives the
+pair's four bank clock gates. The macro clock pins behind the gates are aimed
+at the tiles' earliest registers, because every bank input comes straight
+from a tile register and the bank needs 50 ps of hold. The head therefore
+runs earlier than before by the gate's delay.
 
 Budgets
 =======
@@ -943,6 +1021,10 @@ Clock
      - 595 ps at most, at SS
      - specification's target, with about 300 ps in the top trunk and
        180 ps in the tile tree
+   * - Bank clock gate
+     - about 50 ps at SS, 27 ps at FF
+     - in the bank pair's branch, which ends at the tiles' earliest
+       registers, so it adds nothing to insertion delay or skew
    * - Skew across the hierarchy
      - 100 ps at most, at SS, TT and FF
      - specification's target
@@ -953,7 +1035,7 @@ Clock
 Insertion delay and skew are measured on ``clk`` with the tiles' netlists
 linked flat under the top and both levels' extracted parasitics. The sinks are
 the clock pins of every register on ``clk`` in the top and in each tile copy,
-and the ``rclk`` and ``wclk`` pins of every bank. The check counts the clock
+and the ``rclk`` and ``wclk`` pins of every bank, behind their gates. The check counts the clock
 sinks in both netlists and fails when the timer reaches a different number on
 ``clk`` and ``hclk`` together. Skew is the latest rising-edge arrival at a
 sink minus the earliest, at one corner. Insertion delay is the latest

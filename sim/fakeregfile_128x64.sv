@@ -14,13 +14,16 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [0:127];
 
-  // Collisions are reported once both ports have been idle together, which
-  // happens while the design is in reset, so a random start is not judged.
+  // Collisions are reported once both enables have been known low together, which
+  // happens while the design is in reset, so a random start is not judged. The check
+  // is armed on the enables' level, not at a clock edge: with gated bank clocks no
+  // rclk edge comes while both enables are low, and an edge-armed check would stay
+  // off for the whole run.
   logic armed = 1'b0;
 
-  always_ff @(posedge rclk) begin
+  always_latch begin
     if (ren_in === 1'b0 && wen_in === 1'b0) begin
-      armed <= 1'b1;
+      armed = 1'b1;
     end
   end
 
