@@ -59,25 +59,40 @@ flatten_clock hclk
 # Sinks of clk
 set clock_net [[$block findBTerm clk] getNet]
 set tile_pins {}
-set bank_pins {}
+set gate_pins {}
 set register_pins {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
   if {[$master getName] eq "qra_tile"} {
     lappend tile_pins $iterm
-  } elseif {[$master getName] eq "fakeregfile_128x64"} {
-    lappend bank_pins $iterm
+  } elseif {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+    lappend gate_pins $iterm
   } elseif {[string match SDFH* [$master getName]]} {
     lappend register_pins $iterm
   } else {
     error "clk reaches [$inst getName]/[[$iterm getMTerm] getName] ([$master getName]), which no tree serves"
   }
 }
-foreach iterm [concat $tile_pins $bank_pins $register_pins] {
+
+# Bank clock pins
+# Each macro clock pin hangs on its own gate, which stays beside it. The gates' clock pins are the sinks of the
+# bank pair heads, and the macro pins are the ones aimed and reported.
+set bank_pins {}
+foreach iterm $gate_pins {
+  set loads {}
+  foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} { lappend loads $load }
+  }
+  if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ne "fakeregfile_128x64"} {
+    error "the gate [[$iterm getInst] getName] does not drive exactly one bank clock pin"
+  }
+  lappend bank_pins [lindex $loads 0]
+}
+foreach iterm [concat $tile_pins $gate_pins $register_pins] {
   $iterm disconnect
 }
-puts "clk sinks: [llength $tile_pins] tiles, [llength $bank_pins] bank pins, [llength $register_pins] registers"
+puts "clk sinks: [llength $tile_pins] tiles, [llength $gate_pins] bank clock gates, [llength $register_pins] registers"
 
 # Trunk geometry
 # The south trunk runs in the gap between the banks and the south tiles, and the middle trunk in the channel
@@ -228,11 +243,11 @@ dict for {group pins} $group_pins {
 }
 
 # Bank pairs
-# The four clock pins of a bank pair get a head of their own in the pair's gap, fed from the column's south
-# tap. The banks are aimed at the tiles' earliest registers, because every bank input comes straight from a
-# tile register and the macro needs 50 ps of hold.
+# The four clock gates of a bank pair get a head of their own in the pair's gap, fed from the column's south
+# tap. The banks' clock pins, behind their gates, are aimed at the tiles' earliest registers, because every
+# bank input comes straight from a tile register and the macro needs 50 ps of hold.
 set bank_columns {}
-foreach iterm $bank_pins {
+foreach iterm $gate_pins {
   set x [microns [[$iterm getBBox] xMin]]
   set column 0
   for {set index 1} {$index < [llength $south_row]} {incr index} {
@@ -328,7 +343,11 @@ proc register_group {iterm} {
     if {[dict exists $group_of_head [$driver getName]]} {
       return [dict get $group_of_head [$driver getName]]
     }
-    set net [[$driver findITerm A] getNet]
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set net [$input getNet]
   }
 }
 set group_of_head {}

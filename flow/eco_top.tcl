@@ -78,7 +78,11 @@ proc clock_group {iterm} {
     if {[regexp {^clock_((column|banks)_[0-9]+|west_north|west_south)$} [$driver getName] -> group]} {
       return $group
     }
-    set net [[$driver findITerm A] getNet]
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set net [$input getNet]
   }
   return none
 }

@@ -98,11 +98,59 @@ foreach inst $egress_control index [lsearch -all $egress_control *] {
 }
 puts "egress control: [llength $egress_control] registers set beside the port"
 
+# Bank clock gates
+# Each gate drives one macro clock pin (about 25 fF) and must stand beside it, on the bank pair's clock head in
+# the gap between the pair. The gates are set at the height of their pin, just outside the bank's halo, held
+# there through global placement and legalised with the rest.
+set bank_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![regexp {^(.*)u_(read|write)_gate\.u_cell$} [$inst getName] match prefix port]} {
+    error "clock gate [$inst getName] is not a bank gate"
+  }
+  set macro [$block findInst ${prefix}u_macro]
+  if {$macro eq "NULL"} { error "no bank macro ${prefix}u_macro for [$inst getName]" }
+  set pin [$macro findITerm [expr {$port eq "read" ? "rclk" : "wclk"}]]
+  set pin_box [$pin getBBox]
+  set macro_box [$macro getBBox]
+  set width [[$inst getMaster] getWidth]
+  set halo [expr {round($bank_halo * $dbu)}]
+  set west [expr {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]}]
+  if {$west} {
+    set x [expr {[$macro_box xMin] - $halo - $width}]
+  } else {
+    set x [expr {[$macro_box xMax] + $halo}]
+  }
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
+    set target [expr {$port eq "read" ? $pin_y : $pin_y - [$box dy]}]
+    set distance [expr {abs([$box yMin] - $target)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $row]
+    }
+  }
+  set row [lindex $best 1]
+  set site [[$row getSite] getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  set x [expr {$origin + (($x - $origin + ($west ? 0 : $site - 1)) / $site) * $site}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  lappend bank_gates $inst
+}
+if {[llength $bank_gates] != 32} {
+  error "found [llength $bank_gates] bank clock gates, not 32"
+}
+puts "bank clock gates: [llength $bank_gates] set beside their macro clock pins"
+
 # Global placement
 # Signals stay on M2 to M7, because M8 and M9 carry the supply mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -density 0.6 -timing_driven
-foreach inst $egress_control {
+foreach inst [concat $egress_control $bank_gates] {
   $inst setPlacementStatus PLACED
 }
 
