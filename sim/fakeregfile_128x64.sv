@@ -28,10 +28,11 @@ module fakeregfile_128x64 (
   end
 
   // Masked write
+  // A clock edge to or from an unknown level, as a gate with an unknown latch gives, counts as an unknown enable.
   always_ff @(posedge wclk) begin
-    if (wen_in === 1'b1 && !$isunknown(waddr_in)) begin
+    if (wclk === 1'b1 && wen_in === 1'b1 && !$isunknown(waddr_in)) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-    end else if (wen_in !== 1'b0) begin
+    end else if (wclk !== 1'b1 || wen_in !== 1'b0) begin
       for (int word = 0; word < 128; word++) begin
         memory[word] <= 'x;
       end
@@ -42,14 +43,14 @@ module fakeregfile_128x64 (
   // The macro gives no read-during-write behaviour, so a read of the word being written
   // returns unknown data and is reported even when the two touch different halves.
   always_ff @(posedge rclk) begin
-    if (ren_in === 1'b1 && !$isunknown(raddr_in)) begin
+    if (rclk === 1'b1 && ren_in === 1'b1 && !$isunknown(raddr_in)) begin
       if (armed && wen_in === 1'b1 && waddr_in == raddr_in) begin
         $error("%m: word %0d read in the cycle it is written", raddr_in);
         rdata_out <= 'x;
       end else begin
         rdata_out <= memory[raddr_in];
       end
-    end else if (ren_in !== 1'b0) begin
+    end else if (rclk !== 1'b1 || ren_in !== 1'b0) begin
       rdata_out <= 'x;
     end
   end
