@@ -19,8 +19,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -congestion_report_file $top_dir/6_eco_congestion.rpt -verbose
 estimate_parasitics -global_routing
+set route_spef $top_dir/5_3_route.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $top_dir/5_3_route.spef
+  read_spef -corner $corner $route_spef
 }
 
 # Constraints on extracted wires
@@ -30,7 +31,7 @@ foreach corner {slow fast} {
 read_top_constraints
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $top_dir/5_3_route.spef
+  read_spef -corner $corner $route_spef
 }
 write_top_summary $top_dir/6_eco_before.rpt
 puts [exec cat $top_dir/6_eco_before.rpt]
@@ -235,6 +236,112 @@ foreach group [lsort [dict keys $group_of_pin]] {
 close $balance
 puts [exec cat $top_dir/6_eco_clock_balance.rpt]
 
+# Unrouting
+proc unroute_nets {insts skip_clocks} {
+  set count 0
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {$skip_clocks && [$net getSigType] eq "CLOCK"} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Detailed routing with retries
+# The router stops after its sixth pass, as in the route stage. Where it still finds a pin without an access
+# point (DRT-1231), the nets of that pin's cell lose their wires too and the router runs again, three times at
+# most.
+proc route_with_retries {report} {
+  global block
+  file delete -force $report
+  set attempt 0
+  while {1} {
+    incr attempt
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter 6 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {$attempt >= 3 || [llength $pins] == 0} {
+      error "the ECO route stopped: $message"
+    }
+    set stuck {}
+    foreach {line pin} $pins {
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "the ECO route stopped on $pin, a cell that the database does not hold"
+      }
+      lappend stuck $inst
+    }
+    puts "eco: route attempt $attempt stopped on [llength $stuck] pins without access; [unroute_nets $stuck 0] more\
+      nets unrouted"
+  }
+}
+
+# Balanced clock nets routed before the repairs
+# On the release 1.1 build the setup repair read +13.0 ps with the edited clock nets still unwired, and the
+# stage's own route then gave -19.9 ps. The edited nets are therefore routed and the design extracted again
+# before any repair, so that the repairs judge the clock as it will be built. Only the new delay buffers move.
+if {[llength $touched_clock_nets]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set balance_nets [lsort -unique $touched_clock_nets]
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          lappend balance_nets [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  set balance_nets [lsort -unique $balance_nets]
+  foreach name $balance_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_connect
+  global_route -end_incremental
+  route_with_retries $top_dir/6_eco_balance_drc.rpt
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set route_spef $top_dir/6_eco_balance.spef
+  write_spef $route_spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $route_spef
+  }
+  puts "eco: [llength $balance_nets] balanced clock nets routed and the design extracted again before the repairs"
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set touched_clock_nets {}
+  global_route -start_incremental
+}
+write_top_summary $top_dir/6_eco_balanced.rpt
+puts [exec cat $top_dir/6_eco_balanced.rpt]
+
 # Slew and capacitance first: the route stage can leave input pins over the 320 ps limit, at input buffers
 # far from their ports and on nets of high fanout. Where a net's global route does not reach all
 # its pins (RSZ-0074), the repair runs on placement estimates instead, and the extracted wires are read again.
@@ -242,12 +349,12 @@ if {[catch {repair_design -slew_margin 5 -cap_margin 5} message]} {
   puts "eco: slew repair on global routes stopped ($message); repairing on placement estimates"
   estimate_parasitics -placement
   foreach corner {slow fast} {
-    read_spef -corner $corner $top_dir/5_3_route.spef
+    read_spef -corner $corner $route_spef
   }
   repair_design -slew_margin 5 -cap_margin 5
   estimate_parasitics -global_routing
   foreach corner {slow fast} {
-    read_spef -corner $corner $top_dir/5_3_route.spef
+    read_spef -corner $corner $route_spef
   }
 }
 # Wide nets keep their routes
@@ -285,12 +392,12 @@ if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_re
   puts "eco: setup repair on global routes stopped ($message); repairing on placement estimates"
   estimate_parasitics -placement
   foreach corner {slow fast} {
-    read_spef -corner $corner $top_dir/5_3_route.spef
+    read_spef -corner $corner $route_spef
   }
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
   estimate_parasitics -global_routing
   foreach corner {slow fast} {
-    read_spef -corner $corner $top_dir/5_3_route.spef
+    read_spef -corner $corner $route_spef
   }
 }
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
@@ -305,7 +412,7 @@ dict for {name old} $wide_cells {
 }
 if {$reverted} {
   foreach corner {slow fast} {
-    read_spef -corner $corner $top_dir/5_3_route.spef
+    read_spef -corner $corner $route_spef
   }
 }
 puts "eco: $wide_nets nets of more than $wide_net_pins pins; $reverted of their [dict size $wide_cells] cells given\
@@ -407,7 +514,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   }
   # The resized cells' nets lost their extracted wires: they are read again.
   foreach corner {slow fast} {
-    read_spef -corner $corner $top_dir/5_3_route.spef
+    read_spef -corner $corner $route_spef
   }
 }
 set listing [open $top_dir/6_eco_slew.rpt w]
@@ -473,21 +580,6 @@ foreach inst $changed {
   }
 }
 
-proc unroute_nets {insts skip_clocks} {
-  set count 0
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      if {$skip_clocks && [$net getSigType] eq "CLOCK"} continue
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-    }
-  }
-  return $count
-}
 set rerouted [unroute_nets $changed 0]
 incr rerouted [unroute_nets $neighbours 1]
 foreach name [lsort -unique $touched_clock_nets] {
@@ -521,36 +613,7 @@ global_connect
 global_route -end_incremental
 
 # Detailed routing
-# The router stops after its sixth pass, as in the route stage. Where it still finds a pin without an access
-# point (DRT-1231), the nets of that pin's cell lose their wires too and the router runs again, three times at
-# most.
-file delete -force $top_dir/6_eco_drc.rpt
-set attempt 0
-while {1} {
-  incr attempt
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $top_dir/6_eco_drc.rpt -droute_end_iter 6 -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {$attempt >= 3 || [llength $pins] == 0} {
-    error "the ECO route stopped: $message"
-  }
-  set stuck {}
-  foreach {line pin} $pins {
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "the ECO route stopped on $pin, a cell that the database does not hold"
-    }
-    lappend stuck $inst
-  }
-  puts "eco: route attempt $attempt stopped on [llength $stuck] pins without access; [unroute_nets $stuck 0] more\
-    nets unrouted"
-}
+route_with_retries $top_dir/6_eco_drc.rpt
 if {![design_is_routed]} {
   error "the ECO route left open nets"
 }
