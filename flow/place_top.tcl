@@ -160,9 +160,75 @@ foreach {cell port} [list $tie_high_cell H $tie_low_cell L] {
   repair_tie_fanout -separation 0.5 $library/$cell/$port
 }
 
-# Electrical repair and legalisation
+# Electrical repair
 estimate_parasitics -placement
 repair_design
+
+# Row-load enable trees
+# The ingress loads its held row with two enables decoded from s_axis_row_tvalid. repair_design gives each a
+# tree of a few buffers of up to 118 loads, and after routing the far loads of one (net9919 in release 1.1)
+# took 143 ps from their buffer and reached 313 ps of slew at FF, on the top's worst flat path. Every net of
+# more than 48 loads within seven cells of the port gets one more level, planned here: its loads are taken in
+# order along the net's longer side, cut into groups of at most 24, and each group is driven by a buffer at
+# its centre.
+proc row_load_nets {} {
+  global block
+  set found {}
+  set nets [list [[$block findBTerm s_axis_row_tvalid] getNet]]
+  for {set level 0} {$level < 8} {incr level} {
+    set next {}
+    foreach net $nets {
+      set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+      if {[llength $loads] > 48} {
+        dict set found [$net getName] $net
+      }
+      if {$level == 7} continue
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  return [dict values $found]
+}
+set row_load_buffers 0
+foreach net [row_load_nets] {
+  set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+  set box [$net getTermBBox]
+  set axis [expr {[$box dy] > [$box dx] ? 2 : 1}]
+  set points [lsort -integer -index $axis [lmap iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    list $iterm $x $y
+  }]]
+  set groups [expr {int(ceil([llength $points] / 24.0))}]
+  set size [expr {int(ceil([llength $points] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $points [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / [llength $members] / double($dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 2}]] / [llength $members] / double($dbu)}]
+    set pins [lmap point $members {
+      set iterm [lindex $point 0]
+      sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$net getName] -load_pins $pins \
+      -location [list $x $y] -buffer_name row_load_${row_load_buffers} -net_name row_load_net_${row_load_buffers}
+    incr row_load_buffers
+  }
+  puts "row-load enable [$net getName]: [llength $loads] loads in $groups groups"
+}
+if {!$row_load_buffers} {
+  error "found no row-load enable net of more than 48 loads"
+}
+estimate_parasitics -placement
+repair_design
+
+# Legalisation
 detailed_placement
 
 # Mirroring
