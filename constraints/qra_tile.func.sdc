@@ -48,29 +48,36 @@ set_output_delay {*}$outside -min -30 $east
 # through the feedthrough of the tile below, and these budgets cover that case:
 #   read data  240 + 40 + 150 + 20 = 450 ps before the tile
 #   outputs     20 + 150 + 40 + 55 = 265 ps after the tile
+# The enables also gate the bank's clocks. Their gate sees the edge about 48 ps
+# before the macro and needs about 45 ps of setup, so they need 40 ps more:
+#   enables     20 + 150 + 40 + 95 = 305 ps after the tile
 # The bank's own 55 ps hold is met by buffers beside the bank, outside the tile.
 set_input_delay {*}$outside -max 450 [get_ports {bank_read_data[*]}]
 set_input_delay {*}$outside -min 196 [get_ports {bank_read_data[*]}]
-set bank_outputs [get_ports {bank_read_enable bank_read_address[*] bank_write_*}]
+set bank_outputs [get_ports {bank_read_address[*] bank_write_address[*] bank_write_data[*] bank_write_half}]
+set bank_enables [get_ports {bank_read_enable bank_write_enable}]
 set_output_delay {*}$outside -max 265 $bank_outputs
-set_output_delay {*}$outside -min 0 $bank_outputs
+set_output_delay {*}$outside -max 305 $bank_enables
+set_output_delay {*}$outside -min 0 [concat $bank_outputs $bank_enables]
 
 # Feedthrough
 # Each direction leaves the feedthrough exactly its 150 ps, which pays for the
 # boundary driver, two port buffers and a repeater over the tile's height. Read
 # data arrives 280 ps after the edge (240 + 40) and must leave by 479.5 ps.
 # Requests arrive after the north tile's 644.5 ps and the channel (664.5 ps) and
-# need 95 ps (40 + 55) after the tile.
+# need 95 ps (40 + 55) after the tile, and the enables 135 ps (40 + 95).
 set_input_delay {*}$outside -max 280 [get_ports {ft_s_read_data[*]}]
 set_input_delay {*}$outside -min 196 [get_ports {ft_s_read_data[*]}]
 set_output_delay {*}$outside -max 479.5 [get_ports {ft_n_read_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {ft_n_read_data[*]}]
 set north_requests [get_ports {ft_n_read_enable ft_n_read_address[*] ft_n_write_*}]
-set south_requests [get_ports {ft_s_read_enable ft_s_read_address[*] ft_s_write_*}]
+set south_requests [get_ports {ft_s_read_address[*] ft_s_write_address[*] ft_s_write_data[*] ft_s_write_half}]
+set south_enables [get_ports {ft_s_read_enable ft_s_write_enable}]
 set_input_delay {*}$outside -max 664.5 $north_requests
 set_input_delay {*}$outside -min 0 $north_requests
 set_output_delay {*}$outside -max 95 $south_requests
-set_output_delay {*}$outside -min 0 $south_requests
+set_output_delay {*}$outside -max 135 $south_enables
+set_output_delay {*}$outside -min 0 [concat $south_requests $south_enables]
 
 # Reset, scan enable and scan data
 # These come from registers in the top and spread over the whole array, about

@@ -44,20 +44,24 @@ set_output_delay {*}$outside -min -30 $east
 
 set_input_delay {*}$outside -max 450 [get_ports {bank_read_data[*]}]
 set_input_delay {*}$outside -min 196 [get_ports {bank_read_data[*]}]
-set bank_outputs [get_ports {bank_read_enable bank_read_address[*] bank_write_*}]
+set bank_outputs [get_ports {bank_read_address[*] bank_write_address[*] bank_write_data[*] bank_write_half}]
+set bank_enables [get_ports {bank_read_enable bank_write_enable}]
 set_output_delay {*}$outside -max 265 $bank_outputs
-set_output_delay {*}$outside -min 0 $bank_outputs
+set_output_delay {*}$outside -max 305 $bank_enables
+set_output_delay {*}$outside -min 0 [concat $bank_outputs $bank_enables]
 
 set_input_delay {*}$outside -max 280 [get_ports {ft_s_read_data[*]}]
 set_input_delay {*}$outside -min 196 [get_ports {ft_s_read_data[*]}]
 set_output_delay {*}$outside -max 479.5 [get_ports {ft_n_read_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {ft_n_read_data[*]}]
 set north_requests [get_ports {ft_n_read_enable ft_n_read_address[*] ft_n_write_*}]
-set south_requests [get_ports {ft_s_read_enable ft_s_read_address[*] ft_s_write_*}]
+set south_requests [get_ports {ft_s_read_address[*] ft_s_write_address[*] ft_s_write_data[*] ft_s_write_half}]
+set south_enables [get_ports {ft_s_read_enable ft_s_write_enable}]
 set_input_delay {*}$outside -max 664.5 $north_requests
 set_input_delay {*}$outside -min 0 $north_requests
 set_output_delay {*}$outside -max 95 $south_requests
-set_output_delay {*}$outside -min 0 $south_requests
+set_output_delay {*}$outside -max 135 $south_enables
+set_output_delay {*}$outside -min 0 [concat $south_requests $south_enables]
 
 set_input_delay {*}$outside -max 500 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]

@@ -673,10 +673,12 @@ reads and writes. The bank contents are not kept across a shift, as before.
 
 The enable must reach its gate before the rising edge at which the macro
 takes the address. The gate's clock pin sees that edge earlier than the macro
-by the gate's delay, so the enable's path is shorter than the address's by
-that delay plus the gate's setup. Every enable comes straight from a tile
-register (through the south tile's feedthrough for a north bank), so this is a
-short path at the top.
+by the gate's delay (about 48 ps at SS), and the gate needs about 45 ps of
+setup against the macro's 55 ps with its derate, so an enable must arrive
+about 40 ps before an address. For a north bank the enable comes from a tile
+register through the south tile's feedthrough, which is the longest request
+path at the top. The tile's budgets for the enables are therefore 40 ps
+tighter than for the other bank outputs (see Budgets).
 
 A tile issues a wave's bank reads and writes from the tag it carries, and the
 top adds only the egress read steering and the write mask. The kit gives the
@@ -959,8 +961,11 @@ between a bank pair and the tile's south edge, 150 ps for a feedthrough and
 feedthrough of the tile below, and the budgets cover that case. Read data
 arrive ``240 + 40 + 150 + 20 = 450 ps`` after the edge, and bank requests need
 ``20 + 150 + 40 + 55 = 265 ps`` after the tile for the channel, the
-feedthrough, the strip wiring and the bank's setup. The bank's own hold is met
-by buffers beside the bank, outside the tile.
+feedthrough, the strip wiring and the bank's setup. The read and write
+enables also drive the bank's clock gates, which see the edge about 48 ps
+before the macro and need about 45 ps of setup, so they need
+``20 + 150 + 40 + 95 = 305 ps``. The bank's own hold is met by buffers beside
+the bank, outside the tile.
 
 .. list-table:: Tile port budgets, from the tile's mean clock arrival
    :header-rows: 1
@@ -982,16 +987,20 @@ by buffers beside the bank, outside the tile.
      - input 450 ps
      - 196 ps
      - bank through a feedthrough
-   * - ``bank_*`` outputs
+   * - ``bank_*`` outputs but the enables
      - output 265 ps
      - 0 ps
      - bank through a feedthrough
+   * - ``bank_read_enable``, ``bank_write_enable``
+     - output 305 ps
+     - 0 ps
+     - bank clock gate through a feedthrough
    * - ``ft_s_read_data`` in, ``ft_n_read_data`` out
      - input 280 ps, output 479.5 ps
      - 196 ps, 0 ps
      - 150 ps through the tile
    * - ``ft_n_*`` requests in, ``ft_s_*`` requests out
-     - input 664.5 ps, output 95 ps
+     - input 664.5 ps, output 95 ps (enables 135 ps)
      - 0 ps
      - 150 ps through the tile
    * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
