@@ -71,9 +71,13 @@ Mutant   Edit
 104      line 311 of ``qra_tile.sv``: ``source_valid = 1'b1``, in ``g_first`` (``g_loop[0]`` only)
 =======  ==============================================================================================
 
-A script then folds each clock gate into the flops it clocks. The ICG cell is a latch that passes
-``ENA | SE`` while ``CLK`` is low, so its flops load exactly when that is high at the edge. ``scan_en`` is
-held at 0, as ``[[inserted]]`` holds it for the command's simulations. Every flop then takes a start
+A script then folds each clock gate into the flops it clocks. The RTL has two gate cells,
+``ICGx1_ASAP7_75t_R`` in the tiles (``qra_clock_gate``) and ``ICGx4_ASAP7_75t_SL`` on the bank clocks
+(``qra_bank_clock_gate``), and the kit's Liberty gives both the same function. Each is a latch that
+passes ``ENA | SE`` while ``CLK`` is low, so its flops load exactly when that is high at the edge. The
+script reads both cells as black boxes and folds them alike, and any other gate cell on a flop's clock
+stops it. ``scan_en`` is held at 0, as ``[[inserted]]`` holds it for the command's simulations. The bank
+gates tie ``SE`` low in the RTL, so nothing is held there. Every flop then takes a start
 value in the first cycle. An ungated flop that three cycles of ``rst_n`` low leave known, from any
 state and with unknown inputs, starts at that value (a Yosys ``sim`` run finds them). Every other flop
 starts at a free value that both copies share. That includes the residual buffer, every gated flop

@@ -29,6 +29,13 @@ SEQUENCER_FILES = [
     "rtl/qra_sequencer.sv",
 ]
 
+# The macro is replaced by a record of the operations that it performs at its clock edges.
+BANK_FILES = [
+    "rtl/qra_bank_clock_gate.sv",
+    "rtl/qra_bank.sv",
+    "tools/mutant_proofs/bank_macro.sv",
+]
+
 # Mutations as the edit of one line: file, line, text found, text put in its place
 MUTANTS = {
     "2": ("rtl/qra_rotator.sv", 471, "gain3_kind != KIND_IDLE", "(gain3_kind ^ 3'b100) != KIND_IDLE"),
@@ -36,6 +43,16 @@ MUTANTS = {
     "94": ("rtl/qra_rotator.sv", 196, "stage_kind[i] != KIND_IDLE", "(i == 19) || (stage_kind[i] != KIND_IDLE)"),
     "104": ("rtl/qra_tile.sv", 311, "result_kind != KIND_IDLE", "1'b1"),
     "25": ("rtl/qra_rotator.sv", 450, "gain3_negate <= gain2_negate;", "gain3_negate <= 1'b0;"),
+    "read-open": ("rtl/qra_bank.sv", 24, "(read_enable)", "(1'b1)"),
+    "write-open": ("rtl/qra_bank.sv", 30, "(write_enable)", "(1'b1)"),
+    "test-open": ("rtl/qra_bank_clock_gate.sv", 19, "(1'b0)", "(1'b1)"),
+    "read-bypass": ("rtl/qra_bank.sv", 38, "(read_clk)", "(clk)"),
+    "write-bypass": ("rtl/qra_bank.sv", 42, "(write_clk)", "(clk)"),
+    "read-shut": ("rtl/qra_bank.sv", 24, "(read_enable)", "(1'b0)"),
+    "write-shut": ("rtl/qra_bank.sv", 30, "(write_enable)", "(1'b0)"),
+    "half-inverted": ("rtl/qra_bank.sv", 35, "write_half ?", "!write_half ?"),
+    "low-data-inverted": ("rtl/qra_bank.sv", 45, "{write_data, write_data}", "{write_data, ~write_data}"),
+    "read-address-flipped": ("rtl/qra_bank.sv", 40, "(read_address)", "(read_address ^ 7'd1)"),
 }
 
 # ABC engines. Small miters go to PDR. The tile miters go to ABC's sequential equivalence flow, whose
@@ -58,15 +75,26 @@ PROOFS = {
     "loop-read": ("tile", None, "tile_loop_chain", {"CHECK": 1}, ["pdr", "dprove"]),
     "loop-chain": ("tile", None, "tile_loop_chain", {"CHECK": 0}, ["pdr", "dprove"]),
     "loop-launch": ("sequencer", None, "sequencer_loop", {}, ["induction"]),
+    "bank-read-open": ("bank", "read-open", "bank_pair", {}, ["pdr"]),
+    "bank-write-open": ("bank", "write-open", "bank_pair", {}, ["pdr"]),
+    "bank-test-open": ("bank", "test-open", "bank_pair", {}, ["pdr"]),
+    "bank-read-bypass": ("bank", "read-bypass", "bank_pair", {}, ["pdr"]),
+    "bank-write-bypass": ("bank", "write-bypass", "bank_pair", {}, ["pdr"]),
 }
 
-# A bench-caught mutant, which must fail, and the three mutants that need the top's rules, without them.
-# The engines do not reach mutant 28's difference, so its miter replays an input sequence instead.
+# A bench-caught mutant, which must fail, the three mutants that need the top's rules, without them, and
+# bank mutants that change each field of the macro's record. The engines do not reach mutant 28's
+# difference, so its miter replays an input sequence instead.
 DEMONSTRATION = {
     "caught-25": ("tile", "25", "tile_pair", {}, ["dprove"]),
     "free-94": ("tile", "94", "tile_pair", {}, ["dprove"]),
     "free-104": ("tile", "104", "tile_pair", {}, ["dprove"]),
     "free-28": ("tile", "28", "tile_pair", {}, ["witness-28"]),
+    "bank-read-shut": ("bank", "read-shut", "bank_pair", {}, ["pdr"]),
+    "bank-write-shut": ("bank", "write-shut", "bank_pair", {}, ["pdr"]),
+    "bank-half-inverted": ("bank", "half-inverted", "bank_pair", {}, ["pdr"]),
+    "bank-low-data-inverted": ("bank", "low-data-inverted", "bank_pair", {}, ["pdr"]),
+    "bank-read-address-flipped": ("bank", "read-address-flipped", "bank_pair", {}, ["pdr"]),
 }
 
 # The same sequence on the tile against itself, which must keep the miter low
@@ -94,18 +122,24 @@ DESIGNS = {
     "tile": ("qra_tile", TILE_FILES, "rst_n",
              ["loop_valid", "u_rotator.gain3_vectoring", "u_rotator.stage_kind", "u_rotator.stage_vectoring"]),
     "sequencer": ("qra_sequencer", SEQUENCER_FILES, "core_rst_n", []),
+    "bank": ("qra_bank", BANK_FILES, None,
+             ["u_macro." + net for net in ("read_edge", "read_done", "read_address", "write_edge", "write_done",
+                                           "write_address", "write_data", "write_mask")]),
 }
 
-GATE_STUB = """(* blackbox *)
-module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+# Clock-gate cells of the RTL, all with the kit's latch_posedge_precontrol function
+GATE_CELLS = ["ICGx1_ASAP7_75t_R", "ICGx4_ASAP7_75t_SL"]
+
+GATE_STUB = "".join("""(* blackbox *)
+module {} (input CLK, input ENA, input SE, output GCLK);
 endmodule
-"""
+""".format(cell) for cell in GATE_CELLS)
 
 # Only for the reset simulation, in which a gated flop must stay unknown
-GATE_MODEL = """module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
+GATE_MODEL = "".join("""module {} (input CLK, input ENA, input SE, output GCLK);
   assign GCLK = CLK & (ENA | SE);
 endmodule
-"""
+""".format(cell) for cell in GATE_CELLS)
 
 
 # Each proof runs on one thread: read_slang otherwise starts a worker for each core, and Yosys may too.
@@ -127,8 +161,8 @@ def run(command, log, cwd):
 def mutate(mutant, folder):
     """Copies the RTL into folder with the mutant's line edited."""
     path, line, found, replacement = MUTANTS[mutant] if mutant else (None, 0, "", "")
-    os.makedirs(os.path.join(folder, "rtl"), exist_ok=True)
-    for name in sorted(set(TILE_FILES + SEQUENCER_FILES)):
+    for name in sorted({f for _, files, _, _ in DESIGNS.values() for f in files}):
+        os.makedirs(os.path.dirname(os.path.join(folder, name)), exist_ok=True)
         lines = open(os.path.join(ROOT, name)).read().split("\n")
         if name == path:
             if lines[line - 1].count(found) != 1:
@@ -240,7 +274,7 @@ def fold(module, order, known, reset_port, probes):
     its own output: the value that three cycles of reset leave in it where they leave one (known),
     and a bit of the input initial_state otherwise, shared by both copies of a miter. A gated flop
     and the register that samples the reset port always start free, because the reset simulation
-    clocks a gated flop on an unknown enable.
+    clocks a gated flop on an unknown enable. A design without a reset port starts free throughout.
     """
     cells = module["cells"]
     names = bit_names(module)
@@ -253,10 +287,10 @@ def fold(module, order, known, reset_port, probes):
         return bits
 
     clock = module["ports"]["clk"]["bits"][0]
-    reset = module["ports"][reset_port]["bits"][0]
+    reset = module["ports"][reset_port]["bits"][0] if reset_port else None
     gates = {}
     for name, cell in list(cells.items()):
-        if cell["type"] == "ICGx1_ASAP7_75t_R":
+        if cell["type"] in GATE_CELLS:
             if cell["connections"]["CLK"] != [clock]:
                 sys.exit("clock gate {} is not on clk".format(name))
             gates[cell["connections"]["GCLK"][0]] = (cell["connections"]["ENA"][0], cell["connections"]["SE"][0])
@@ -324,7 +358,7 @@ def fold_pair(paths, labels, reset_port, probes, folder):
     modules = [only_module(d) for d in designs]
     order = sorted(set().union(*(state_keys(m) for _, m in modules)))
     for design, path, (name, module), label in zip(designs, paths, modules, labels):
-        known = reset_values(path, folder, label, reset_port)
+        known = reset_values(path, folder, label, reset_port) if reset_port else {}
         fold(module, order, known, reset_port, probes)
         design["modules"] = {label: module}
         json.dump(design, open(os.path.join(folder, label + ".json"), "w"))
@@ -483,7 +517,7 @@ def main():
         record = prove(name, os.path.join(arguments.build, name), design, mutant, harness, parameters, engines,
                        arguments.cpu_seconds, gold_cache)
         steps = ", ".join("{} {:.0f} s {:.0f} MB".format(step, seconds, peak / 1024) for step, seconds, peak in record["steps"])
-        line = "{:16s} {:6s} {:40s} {}".format(name, record["mutant"], record["verdict"], steps)
+        line = "{:26s} {:20s} {:40s} {}".format(name, record["mutant"], record["verdict"], steps)
         print(line, flush=True)
         verdicts[name] = record["verdict"]
         if not record["verdict"].startswith("FAILED" if arguments.demonstrate else "PROVED"):
