@@ -321,6 +321,15 @@ mutant-proofs-2                 ``make -j 2 mutant-proofs``: 9 of 9 proved, each
                                 engine named above
 ==============================  ===========================================================  ===========  =========
 
+Bank clock gates
+----------------
+
+The same script holds five proofs at the ports of one ``qra_bank`` (bank-read-open, bank-write-open,
+bank-test-open, bank-read-bypass and bank-write-bypass), with the macro replaced by a record of the
+operations it performs at its clock edges. They prove that a bank clock kept running changes no read or
+write of the macro. Their mutants were not in the command's sample, and the record *Function checks of
+the gated bank clocks* describes them with their demonstration.
+
 Limits
 ------
 

@@ -127,3 +127,7 @@ area in um2. Records are in the .rst files named in the last column.
 | top-eco-12 | qra_top | 4ac05b7, second clean checkout, run alone | ECO; database identical to top-eco-11's | -4.5 | -32 | +5.8 | | 0 router markers, no electrical miss | 28,937 | 3,800 | release_1_1_build.rst |
 | top-vt-12 | qra_top | 4ac05b7, second clean checkout, run alone | Vt swap (414 cells), reports, GDS; `make top-checksums` equal to top-vt-11's, 78 of 83 files byte for byte the same, 5 differing only in dates | +17.6 (Vt stage's log) | 0 | +8.1 (Vt stage's log) | | no electrical miss | 28,937 | 3,800 | release_1_1_build.rst |
 | tile-signoff-17 | qra_tile | bee2529 on the second build's tile (GDS written again without dates) | `signoff --only drc,lvs`: PARTIAL, 2 of 2 pass (`lvs` 7 of 7, `drc` 3 of 3) | | | | | 0 | | | release_1_1_build.rst |
+| bench-2 | qra_top | ed2c417 (RTL of 9483558, gated bank clocks) | `signoff --only lock,design,bench,coverage,mutants`: 11 runs pass, coverage 99.7% / 99.2%, mutants 28 of 30 and 18 of 20, survivors 2, 29, 94 and 104 (29 is release 1.1's 28), bank mutants 11 and 15 caught; 21 minutes | | | | | | | | gated_bank_function.rst |
+| four-state-1 | qra_top | RTL of ed2c417, script of 199aeae | `make four-state`: PASS, 984 samples; the release 1.1 script fails to compile `ICGx4_ASAP7_75t_SL`, and scratch copies fail with the cell left out of the list and with a latch as its model | | | | | | | | gated_bank_function.rst |
+| mutant-proofs-3 | qra_tile, qra_sequencer, qra_bank | RTL of ed2c417, script of 81893a4 | `make -j 2 mutant-proofs`: 14 of 14 proved, among them the five bank proofs of clocks kept running; 18 min 30 s, 516 MB | | | | | | | | gated_bank_function.rst |
+| mutant-proofs-demonstration-5 | qra_tile, qra_bank | RTL of ed2c417, script of 81893a4 | `make mutant-proofs-demonstration`: DEMONSTRATION PASS; the four tile miters as before, control-28 low, the five bank miters high in cycle 1; 7 min 31 s, 515 MB | | | | | | | | gated_bank_function.rst |
