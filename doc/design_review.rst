@@ -11,8 +11,14 @@ to 19 come from a review of two later changes (the ingress row register as
 tile 0's row bus, and one egress wave per R row), by reading and with a copy
 of the schedule model and a 12-tile build. Findings 20 to 23 were found on the
 release 1.0 databases, by runs of the flow's and the hand-off's own timing.
-Finding 24 was found on the first build with the release 1.1 changes. The
-fixes below are part of the specification.
+Finding 24 was found on the first build with the release 1.1 changes.
+Findings 25 to 27 were found in the power figures and the bank wrapper of
+release 1.1 before the bank clocks were gated. Findings 28 to 34 come from a
+review of the gated bank clocks, which saw only the requirements, the
+specification and the change, and worked its cases with the kit's tables and
+small timer runs of its own. Findings 35 to 38 are the release 1.2 work of
+power recovery itself, one for each part of it. The fixes below are part of
+the specification.
 
 A finding closes when the test or run in its last column exists and passes.
 The status column says which findings have reached that point, and reads
@@ -300,6 +306,141 @@ The status column says which findings have reached that point, and reads
      - closed: passes on the release build of 4ac05b7, 556 of 556 turn
        connections with 206 through buffers, and the demonstration fails on
        an inverter and on a second load (own-checks-13, crossings-bad-2)
+
+   * - 25
+     - The bank model armed its read-during-write check at a read clock edge
+       with both enables low. With ``rclk`` gated by the read enable no such
+       edge comes, so the check would stay off in every run, and a broken
+       word rule would pass the bench (the masked write keeps the other half)
+       while the macro returns unknown data.
+     - serious
+     - The model arms on the level of both enables known low, which happens
+       in reset.
+     - ``make word-rule-demonstration``: a scratch design with the
+       sequencer's word rule disabled must stop on the model's error on RTL
+       and on a netlist, and the old arming must stay silent there
+     - open until the demonstration is seen to pass on the committed model
+   * - 26
+     - The existing clock gate wrapper fixes ``ICGx1_ASAP7_75t_R``. Into the
+       macro's 25 fF clock pin it gives 184 ps of delay and 357 ps of slew at
+       SS, over the macro's own 227 ps and the design's 320 ps limits, and
+       clock gates are kept from every repair step.
+     - serious
+     - The bank gate has a wrapper of its own, ``qra_bank_clock_gate``, with
+       ``ICGx4_ASAP7_75t_SL`` (48 ps and 68 ps at SS), placed beside its pin.
+     - sign-off's slew and clock checks and ``make clock-tree`` on the first
+       build with gated bank clocks
+     - open
+   * - 27
+     - The tile's sign-off run named ``dut.g_tile[0].u_tile`` for its power,
+       and the top takes every tile copy at that run's power. Tile 0 takes
+       part only in pass-0 waves and egress reads, so release 1.1's 2.33 mW a
+       tile, its 192 mW at the top and the tile's IR drop rested on the
+       idlest copy.
+     - serious
+     - The tile's run names tile 15, which takes part in every wave, and a
+       flat power run of the project reads all 16 copies with their own
+       activity, so a bound and the array's own figure stand side by side.
+     - the power baseline on release 1.1's databases (runs/power_baseline.rst)
+     - open
+   * - 28
+     - The enable of a north bank comes from a tile register through the
+       south tile's feedthrough. The tile's output budgets (265 ps and 95 ps
+       after the tile) were set for the macro's pins, while the gate sees the
+       edge about 48 ps earlier and needs about 45 ps of setup, so the budget
+       left the enable about -40 ps at the gate.
+     - minor
+     - The enables get budgets of their own, 305 ps and 135 ps. The release
+       1.1 tile meets them with at least 32.1 ps at SS.
+     - the tile's own sign-off on the new constraints, and flat timing at the
+       gates' ``ENA`` pins
+     - open
+   * - 29
+     - With the gate's delay in the bank's clock path, the macro pins would
+       come up to 48 ps late at SS unless the pair's head runs earlier, which
+       costs the bank inputs hold at FF and the read data setup in the tiles.
+     - minor
+     - The bank pair heads drive the gates, and the tree stage aims the macro
+       pins behind them at the tiles' earliest registers, as before.
+     - the tree stage's report of the bank groups on the first build with
+       gated bank clocks
+     - open
+   * - 30
+     - In a two-state simulator the level-armed check arms at time zero when
+       both random enables come up low, and can then judge the few cycles
+       before reset reaches the tiles. The edge-armed check had the same
+       exposure.
+     - minor
+     - None in the design. The bench's runs pass, and the weakness is listed.
+     - the bench on RTL and netlists at sign-off
+     - open, listed as a weakness
+   * - 31
+     - A timing violation at a gate makes its latch unknown, and the model
+       took the resulting clock edge from or to X as a clean edge.
+     - minor
+     - The model treats such an edge as an unknown enable and corrupts the
+       read data or the memory.
+     - none yet beyond the bench and four-state runs, which pass
+     - open
+   * - 32
+     - The gates' test enable is tied low, against the wrapper of the tiles'
+       gates, which takes ``scan_en``. The gate and its enable are seen only
+       through the black-box macro, so their faults are not testable by scan.
+     - note
+     - The macro is on no scan chain, so shift needs no bank clock, and the
+       enables decide its edges in shift as in function. The reason is given
+       in the specification, section Gated bank clocks.
+     - the specification
+     - closed
+   * - 33
+     - A mutant that only keeps a bank clock running (enable stuck at 1, test
+       enable at 1, gate bypassed) changes no output, so the bench cannot see
+       it.
+     - minor
+     - Proofs at the bank's ports show that each such mutant leaves the
+       macro's reads and writes unchanged.
+     - ``make -j 2 mutant-proofs`` (five bank proofs) and ``make
+       mutant-proofs-demonstration`` (five bank miters that must fail)
+     - closed: 14 of 14 proved, the five bank miters fail in cycle 1
+       (mutant-proofs-3, mutant-proofs-demonstration-5)
+   * - 34
+     - The gates' clock pins sit between the tree and the macro pins. The
+       clock check counts the sinks in both netlists and must not count 32
+       more.
+     - note
+     - The macro pins behind the gates are the sinks, as before.
+     - ``make clock-tree`` on the first build with gated bank clocks
+     - open
+   * - 35
+     - Where the power goes in release 1.1, on a representative tile.
+     - note
+     - Sign-off's power with tile 15 and the project's flat power of all 16
+       copies, re-measured on release 1.1's databases.
+     - runs/power_baseline.rst
+     - open
+   * - 36
+     - Gated bank clocks: the banks' Liberty power is at most 40% of release
+       1.1's and the top's at least 20% below it.
+     - note
+     - Section Gated bank clocks.
+     - the top's sign-off of the first build with gated bank clocks
+     - open
+   * - 37
+     - Recovery beyond the banks, judged on the busiest tile and the flat
+       figure.
+     - note
+     - Not started.
+     - none yet
+     - open
+   * - 38
+     - Closure of the new build: every target of release 1.1 met again, the
+       row-load enable with a planned buffer tree, the ECO's setup repair on
+       routed clock nets.
+     - note
+     - The placement builds the row-load enable's tree, and the ECO routes
+       the balanced clock nets before its repairs.
+     - ``make -k signoff`` of the release build
+     - open
 
 The design review of the plan also checked and found sound the pass counts and
 the order argument for bit exactness, the bank addressing of 16 slots by 8
