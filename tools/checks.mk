@@ -12,6 +12,18 @@ check-tile: build/qra_tile/3_place.odb
 four-state:
 	$(PYTHON) tools/four_state.py
 
+# Read-during-write check of the bank model on a copy of the top without the sequencer's word rule, on RTL
+# and on the top's netlist, with the model's arming and with the earlier arming at the read clock edge.
+# It builds two Verilator benches in about 12 minutes on two cores and 5 GB, so it stays out of make test.
+.PHONY: word-rule-demonstration bank-model-arming
+
+word-rule-demonstration:
+	$(PYTHON) tools/word_rule_demonstration.py
+
+# The committed RTL through every bench test and several starts: every bank model armed, none reporting
+bank-model-arming:
+	$(PYTHON) tools/word_rule_demonstration.py --committed
+
 # Top mutant survivors proved invisible at the tile ports the top reads. Each proof runs on one
 # thread, two at a time, for about 15 minutes in all, so it stays out of make test. Use make -j 2.
 .PHONY: mutant-proofs mutant-proofs-demonstration
