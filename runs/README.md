@@ -127,3 +127,8 @@ area in um2. Records are in the .rst files named in the last column.
 | top-eco-12 | qra_top | 4ac05b7, second clean checkout, run alone | ECO; database identical to top-eco-11's | -4.5 | -32 | +5.8 | | 0 router markers, no electrical miss | 28,937 | 3,800 | release_1_1_build.rst |
 | top-vt-12 | qra_top | 4ac05b7, second clean checkout, run alone | Vt swap (414 cells), reports, GDS; `make top-checksums` equal to top-vt-11's, 78 of 83 files byte for byte the same, 5 differing only in dates | +17.6 (Vt stage's log) | 0 | +8.1 (Vt stage's log) | | no electrical miss | 28,937 | 3,800 | release_1_1_build.rst |
 | tile-signoff-17 | qra_tile | bee2529 on the second build's tile (GDS written again without dates) | `signoff --only drc,lvs`: PARTIAL, 2 of 2 pass (`lvs` 7 of 7, `drc` 3 of 3) | | | | | 0 | | | release_1_1_build.rst |
+| bench-2 | qra_top | ed2c417 | `signoff --only lock,design,bench`: PARTIAL, `lock` 3 of 3, `design` 14 of 14, `bench` 15 of 15 in 321 s, 10.29 cycles per row | | | | | | | | word_rule_demonstration.rst |
+| word-rule-demonstration-1 | qra_top | ed2c417 with the script before 4c51513, both designs verilated side by side | `tools/word_rule_demonstration.py`: PASS, as word-rule-demonstration-2; 546 s, 6.1 GB for the whole check | | | | | | | | word_rule_demonstration.rst |
+| word-rule-demonstration-2 | qra_top | script of 4c51513 on ed2c417 | `make word-rule-demonstration`: PASS; without the word rule, RTL and netlist stop at 311 ns on bank 7, word 3; armed at the read clock edge the model stays silent through 138 same-word reads and the bench passes; 751 s, Verilator 3.2 GB | | | | | | | | word_rule_demonstration.rst |
+| word-rule-bad-1 | qra_top | script of 4c51513 with 83c8e13's bank model (`--model`) | FAIL, as it must: neither RTL nor netlist stops, 2 of 4 runs not as expected; 757 s | | | | | | | | word_rule_demonstration.rst |
+| bank-model-arming-1 | qra_top | script of 4c51513 on ed2c417 | `make bank-model-arming`: PASS, 21 of 21 runs (every bench test, and the workload from zeros, ones and 8 random starts); all 16 banks armed, at 0 ps from sign-off's start, none reporting; 493 s | | | | | | | | word_rule_demonstration.rst |
