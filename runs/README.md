@@ -131,3 +131,8 @@ area in um2. Records are in the .rst files named in the last column.
 | four-state-1 | qra_top | RTL of ed2c417, script of 199aeae | `make four-state`: PASS, 984 samples; the release 1.1 script fails to compile `ICGx4_ASAP7_75t_SL`, and scratch copies fail with the cell left out of the list and with a latch as its model | | | | | | | | gated_bank_function.rst |
 | mutant-proofs-3 | qra_tile, qra_sequencer, qra_bank | RTL of ed2c417, script of 81893a4 | `make -j 2 mutant-proofs`: 14 of 14 proved, among them the five bank proofs of clocks kept running; 18 min 30 s, 516 MB | | | | | | | | gated_bank_function.rst |
 | mutant-proofs-demonstration-5 | qra_tile, qra_bank | RTL of ed2c417, script of 81893a4 | `make mutant-proofs-demonstration`: DEMONSTRATION PASS; the four tile miters as before, control-28 low, the five bank miters high in cycle 1; 7 min 31 s, 515 MB | | | | | | | | gated_bank_function.rst |
+| bench-3 | qra_top | ed2c417 | `signoff --only lock,design,bench`: PARTIAL, `lock` 3 of 3, `design` 14 of 14, `bench` 15 of 15 in 321 s, 10.29 cycles per row | | | | | | | | word_rule_demonstration.rst |
+| word-rule-demonstration-1 | qra_top | ed2c417 with the script before 4c51513, both designs verilated side by side | `tools/word_rule_demonstration.py`: PASS, as word-rule-demonstration-2; 546 s, 6.1 GB for the whole check | | | | | | | | word_rule_demonstration.rst |
+| word-rule-demonstration-2 | qra_top | script of 4c51513 on ed2c417 | `make word-rule-demonstration`: PASS; without the word rule, RTL and netlist stop at 311 ns on bank 7, word 3; armed at the read clock edge the model stays silent through 138 same-word reads and the bench passes; 751 s, Verilator 3.2 GB | | | | | | | | word_rule_demonstration.rst |
+| word-rule-bad-1 | qra_top | script of 4c51513 with 83c8e13's bank model (`--model`) | FAIL, as it must: neither RTL nor netlist stops, 2 of 4 runs not as expected; 757 s | | | | | | | | word_rule_demonstration.rst |
+| bank-model-arming-1 | qra_top | script of 4c51513 on ed2c417 | `make bank-model-arming`: PASS, 21 of 21 runs (every bench test, and the workload from zeros, ones and 8 random starts); all 16 banks armed, at 0 ps from sign-off's start, none reporting; 493 s | | | | | | | | word_rule_demonstration.rst |
