@@ -319,7 +319,10 @@ The status column says which findings have reached that point, and reads
      - ``make word-rule-demonstration``: a scratch design with the
        sequencer's word rule disabled must stop on the model's error on RTL
        and on a netlist, and the old arming must stay silent there
-     - open until the demonstration is seen to pass on the committed model
+     - closed: without the word rule RTL and netlist stop on the model's
+       error at 311 ns, the read-clock arming stays silent through 138
+       same-word reads, and the release 1.1 model fails the check
+       (word-rule-demonstration-2, word-rule-bad-1)
    * - 26
      - The existing clock gate wrapper fixes ``ICGx1_ASAP7_75t_R``. Into the
        macro's 25 fF clock pin it gives 184 ps of delay and 357 ps of slew at
@@ -371,9 +374,13 @@ The status column says which findings have reached that point, and reads
        before reset reaches the tiles. The edge-armed check had the same
        exposure.
      - minor
-     - None in the design. The bench's runs pass, and the weakness is listed.
-     - the bench on RTL and netlists at sign-off
-     - open, listed as a weakness
+     - None in the design. Sign-off's bench starts every variable at zero,
+       so all 16 banks arm at 0 ps there. From random starts 3 to 6 banks
+       arm at time zero and none reported in 8 seeds. The weakness is
+       listed.
+     - ``make bank-model-arming`` (every bench test and the workload from
+       zeros, ones and 8 random starts)
+     - open, listed as a weakness; bank-model-arming-1 passes 21 of 21 runs
    * - 31
      - A timing violation at a gate makes its latch unknown, and the model
        took the resulting clock edge from or to X as a clean edge.
