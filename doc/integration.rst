@@ -22,8 +22,10 @@ Hand-off views
 
 ``make handoff`` gathers the views from the final databases of both levels
 into ``build/handoff``, with a manifest. It starts no layout stage, so it runs
-after ``make tile-finish`` and ``make top-gds``. The present databases are
-those of release 1.0 (top-vt-7 and its tile, a2ba291).
+after ``make tile-finish`` and ``make top-gds``. The signed-off databases are
+those of release 1.1 (4ac05b7). Release 1.2 changes the top's clock structure
+at the banks (see Clocks and modes) and the tile's budgets for its bank
+enables (specification, section Budgets). Its views are not yet released.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +167,17 @@ is timed in ``shift`` like any other input, and it must reach the port within
 2.0 ns of the ``clk`` edge (the tile's own budget is 2.5 ns, which leaves
 0.5 ns for the top's tree). The tree must then settle at every SE pin and
 clock-gate test pin within the shift period, with every pin under the 320 ps
-slew limit at SS and FF. The release 1.0 layout was built with ``scan_en``
+slew limit at SS and FF.
+
+From release 1.2 each bank's ``rclk`` and ``wclk`` come from a clock gate of
+their own beside the macro (``ICGx4_ASAP7_75t_SL``), enabled by the bank's
+read or write enable, so a bank's clock pins see an edge only in a cycle that
+reads or writes it. The gates' test enable is tied low, so this holds in
+``shift`` too. Each bank pair's clock head drives its four gates, and the
+macro pins behind them are balanced to the tiles' earliest registers as
+before. A chip-level tool that looks for every clock sink on ``clk`` finds
+the macro pins behind the gates, and a clock-gating check on each gate's
+enable. The release 1.0 layout was built with ``scan_en``
 held in both modes and does not meet this (see Known limits).
 
 Resets
@@ -423,6 +435,21 @@ The worst drop in the top is in the bank strip (VSS at bank 14, VDD at the
 clock head of bank pair 6). The top's power figure counts each tile at the
 2.33 mW of its own run and each bank at its Liberty power plus 3 mW, so 179.7 mW
 of the 191.9 mW are the tiles and banks.
+
+The tile's own run took its activity from tile 0 up to release 1.1, and tile 0
+is the idlest copy: it takes part only in pass-0 waves and egress reads. So
+the 2.33 mW a tile, the 191.9 mW at the top and the tile's 0.18% drop of
+releases 1.0 and 1.1 are not bounds. From release 1.2 the tile's run takes
+tile 15, which takes part in every wave. On release 1.1's tile that copy
+draws 13.92 mW on the same workload, with a drop of 0.33% (VDD) and 0.29%
+(VSS), and every other check of the tile's sign-off passes
+(tile-signoff-18, runs/release_1_2_first_build.rst). Counted that way, release
+1.1's top would draw about 377 mW, 16 times 11.59 mW more than its record,
+which is the baseline of release 1.2's power recovery. A flat power run of
+the project reads all 16 copies with their own activity, and its figure
+stands beside sign-off's bound in the release record. The bank figures rest
+on the kit's typical-only register-file model and are estimates. A compiled
+memory would charge a disabled cycle less than this model does.
 
 Scan
 ====

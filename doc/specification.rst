@@ -1074,6 +1074,47 @@ Hold buffers must stay under 8% of the cell area, and SLVT cells at most 28%
 of the cells, at each level. Both are the specification's targets. LVT is not
 restricted.
 
+Power target of release 1.2
+---------------------------
+
+Sign-off takes every tile copy at the power of the tile's own run, and up to
+release 1.1 that run took its activity from tile 0, the idlest copy. From
+release 1.2 it takes tile 15, which takes part in every wave, so the top's
+figure is a bound. On release 1.1's tile the two copies draw 2.33 mW and
+13.92 mW on the bench workload at TT. Release 1.1's top, 191.98 mW with
+tile 0, is therefore ``191.98 + 16 x (13.92 - 2.33) = 377.4 mW`` with tile 15.
+The project's flat power run, which reads all 16 copies with their own
+activity, gives the array's own figure beside that bound.
+
+No absolute limit is set, because the figure it would rest on was wrong. The
+target is relative to release 1.1 measured the same way:
+
+* the top's ``power_mw`` on the bench workload at TT, with the tile at tile
+  15, at least 20% below release 1.1's, so at most about 302 mW;
+* the 16 banks' own Liberty power together at most 40% of release 1.1's.
+
+The banks' part follows from the macro's Liberty view, which charges about
+1.345 pJ of internal power on every edge of ``rclk`` and ``wclk``, whether or
+not the port is enabled. Four edges a cycle at 1.0667 GHz give
+``4 x 1.345 pJ x 1.0667 GHz = 5.74 mW`` a bank, 91.8 mW for the 16 banks,
+against 94.4 mW of Liberty power for them in release 1.1's report (the rest is
+the pins' switching and leakage). With gated clocks a bank's clock runs only
+in the cycles that read or write it. The schedule model's bench workload reads
+a bank in about 29% of its cycles and writes it in about 29%, from 2% at bank
+0 to 69% at bank 15, because a wave of pass ``p`` touches banks ``p`` to 15.
+That leaves ``2 x 1.345 pJ x 1.0667 GHz x (0.29 + 0.29) = 1.66 mW`` a bank,
+26.6 mW in all. That saves about 65 mW and leaves the banks at about 29% of
+their former power, within the 40% target. These bank figures are estimates: the kit gives the
+register file a typical-only model, and a compiled memory would charge a
+disabled cycle less than this model does.
+
+The banks alone give about 17% of 377 mW. The rest must come from the tiles,
+because each change in a tile counts 16 times: about 0.7 mW in the busiest
+copy. The row register of 512 flops loads every cycle in release 1.1 and
+draws 0.67 mW in tile 15, besides its share of the tree's leaf buffers,
+while the tile reads it only for a wave that takes its operand from the row
+bus, about one wave in ten.
+
 Sign-off levels
 ===============
 
