@@ -1,0 +1,94 @@
+First build with gated bank clocks
+===================================
+
+This build takes the top of release 1.2's first changes to GDS and sign-off: the gated bank clocks (9483558),
+the flow that places each bank gate beside its macro pin and hangs it on the bank pair's head (ed2c417), the
+planned buffer level of the row-load enables (e2abf0a) and the ECO that routes its balanced clock nets before
+its repairs (136a9b6). It ran on e2abf0a from a checkout of its own. The tile was not rebuilt: its databases
+and views were copied from the rebuild of release 1.1 (4ac05b7), which is the same tile, and the tile's
+constraints of 58106dc (the enables' own budgets) were not applied to it. So this is a trial of the top, and
+not a release build.
+
+Placement, tree and routes
+--------------------------
+
+The placement put the 32 bank gates beside their macro pins and cut nine row-load enable nets into groups of
+at most 24, with the largest, 131 loads, in six::
+
+    bank clock gates: 32 set beside their macro clock pins
+    row-load enable net10142: 131 loads in 6 groups
+
+The tree stage aimed the macro pins behind the gates as before. Each bank pair kept four delay buffers
+(three or four in release 1.1), because the head now drives four gate pins of about 2 fF instead of four
+macro pins of 25 fF, which takes back most of the gate's delay. The bank groups' mean arrivals were 519.6 to
+528.0 ps at SS and 352.1 to 357.0 ps at FF, against 519.2 to 533.6 and 350.9 to 359.3 ps in release 1.1. One
+register, ``blocks_waiting[4]``, came out 11 ps after the next latest (570.2 ps at SS), which raised the
+stage's insertion figure from 562.4 to 570.2 ps.
+
+===========================  ==========================  ===========================
+Stage (flow's own report)    release 1.1 rebuild         this build
+===========================  ==========================  ===========================
+Tree: setup SS / hold FF     +20.4 / +14.8 ps            +7.8 / +6.6 ps
+Global route: setup SS       -78.1 ps, TNS -5,158 ps     -76.6 ps, TNS -1,394 ps
+Global route: hold FF        -5.6 ps                     +12.3 ps
+Route: setup SS / hold FF    -39.8 / +1.1 ps             +6.7 / +7.7 ps
+Route: cells, area           28,934, 3,799 um2           28,963, 3,839 um2
+Route: SLVT, hold buffers    14.2%, 4.55%                14.6%, 4.71%
+===========================  ==========================  ===========================
+
+The worst path at the tree stage is the one that release 1.1 listed as its thinnest, from
+``s_axis_row_tvalid`` through the row-load enable to ``link_row_data[8401]``, now through one of the planned
+buffers (``row_load_2013118``, 23 loads, 49.9 ps of slew at SS), with the port's hold buffer still on it.
+After the detailed route it is no longer the worst.
+
+Stage times, at eight threads beside the release 1.1 rebuild and the helpers' simulations: placement
+6.8 min, scan 0.8 min, tree 4.4 min, global route 22.5 min, route 53.7 min (19.8 GB).
+
+Memory
+------
+
+The release 1.1 rebuild ran its detailed route beside several Verilator builds of up to 8.4 GB, and the
+kernel's out-of-memory killer stopped it at 21:52 (``Out of memory: Killed process 4562 (openroad.bin)``,
+18.8 GB resident). From then on the two top-level builds took turns: a 24 GB swap file was added, and a
+small governor stopped the rebuild's OpenROAD whenever less than 2.5 GB was available and let it go on above
+14 GB. Two top-level routes or ECOs cannot run side by side with other work on this machine.
+
+ECO: the repairs on routed clock nets
+-------------------------------------
+
+The ECO's group balance took a delay buffer from ``column_0`` and ``column_4`` and gave one to
+``west_north``. The bank pairs kept their four, with gaps of +3.4 to +16.1 ps at SS and -4.0 to -12.3 ps at FF
+against the tiles' earliest registers: the gate's delay falls less from SS to FF than the SLVT buffers'
+around it, so the macro pins sit a little late at SS and early at FF. The four edited clock nets were then
+routed, and the design extracted again, before any repair::
+
+    eco: 4 balanced clock nets routed and the design extracted again before the repairs
+
+The repairs now read their result on the same wires as the stage's final route:
+
+=============================================  =========================  ===========================
+Setup SS / hold FF, the ECO's own reports      release 1.1 (24b1c5c)      this build
+=============================================  =========================  ===========================
+Before the balance                             n/a                        +6.7 / -6.2 ps
+After the balance, edited nets routed          n/a (not routed)           -10.0 / -6.2 ps
+After the repairs                              +13.0 ps setup             +9.4 / +4.2 ps
+After the stage's final route                  -19.9 ps setup             +9.3 / +5.9 ps
+=============================================  =========================  ===========================
+
+The early route cost time. The router took every region of the die through its passes again to clear the
+51 markers that the four new nets brought, and the stage ran 79 minutes (24.9 GB) against 33 in release 1.1.
+A limit of one or two passes on that route would leave its few markers to the final route, which clears
+them anyway.
+
+Nine pins stayed over 95% of the 320 ps slew limit after the ECO's sizing, none of them on a bank
+(``6_eco_slew.rpt``: ``input332/A``, ``place11394/A`` and seven more), because their drivers were already
+the strongest of their kind. Sign-off's electrical check judges them against 320 ps.
+
+The Vt stage swapped 113 cells to SLVT (414 in release 1.1) and ended at +24.1 ps at SS and +4.1 ps at FF in
+its own session with both corners loaded. The layout picture is ``runs/pictures/qra_top_e2abf0a.png``
+(``flow/picture.py``).
+
+The trial's shortcut left the tile's typical view unbuilt, because ``make top-gds`` does not need it, and
+the top's first sign-off attempt stopped on it (``there is no file build/qra_tile/qra_tile_typical.lib``).
+The view was built (1.7 minutes) and sign-off started again. A build from a clean checkout makes it with
+``make tile-finish``.

@@ -61,19 +61,37 @@ testbench. Both releases passed sign-off, every project check, the hand-off and 
 build of 4ac05b7 gave the same `make top-checksums` file (top-vt-12). The top's four mutant survivors (2, 28,
 94, 104) are proved to change nothing the top reads (mutant-proofs-2, mutant-proofs-demonstration-4).
 
+Release 1.2 (power recovery) is in progress and is not signed off. Landed so far:
+
+- The bank clocks are gated: each bank's `rclk` and `wclk` have an `ICGx4_ASAP7_75t_SL` gate of their own,
+  placed beside the macro pin on the bank pair's clock head (specification, section Gated bank clocks). The
+  bench, coverage and mutants pass as in release 1.1 (bench-2), the four-state run passes (four-state-1), and
+  14 of 14 mutant proofs pass, five of them for mutants that only keep a bank clock running
+  (mutant-proofs-3).
+- The bank model arms its read-during-write check on the enables' level, and `make word-rule-demonstration`
+  shows it stopping RTL and netlist without the sequencer's word rule, where the old arming stayed silent
+  (word-rule-demonstration-2, word-rule-bad-1).
+- The tile's power is taken at tile 15, the busiest copy. On release 1.1's tile it draws 13.92 mW, against
+  the 2.33 mW of tile 0 that releases 1.0 and 1.1 recorded, and the tile's drop is 0.33% (tile-signoff-18).
+  Counted that way, release 1.1's top would draw about 377 mW, which is the baseline of the power target
+  (specification, section Power target of release 1.2).
+- The row-load enables get a planned buffer level at placement, and the ECO routes its balanced clock nets
+  before its repairs. On the first build with these changes (e2abf0a, runs/release_1_2_first_build.rst) the
+  repairs read +9.4 ps of setup and the ECO's final route +9.3 ps, where release 1.1 read +13.0 and -19.9 ps.
+- The tile's bank and feedthrough enables have budgets of their own (305 ps and 135 ps), because they now
+  also feed the bank gates. The release 1.1 tile meets them with 32.1 ps to spare at SS.
+
 Open or weak:
 
-- Release 1.2 (power recovery) is in progress. It gates the bank clocks in the RTL, and the layout and
-  sign-off of that change are open.
 - Release 1.1's 192 mW took every tile at tile 0's power, and tile 0 is the idlest copy, so the figure is
-  not a bound.
-- `net9919`, the ingress's row-load enable, holds the top's thinnest margins, 313.0 ps of slew at FF and
-  the worst flat path (+5.4 ps at SS). Its far loads take 143 ps from their buffer, and two hold buffers on
-  `s_axis_row_tvalid` sit on the setup path. A buffer tree would remove the cause but needs a new placement.
-- The ECO's setup repair reads its result on edited clock nets without wires (+13.0 ps before its route
-  against -19.9 ps after it, on the build of 24b1c5c).
+  not a bound. Release 1.1's databases have not yet been measured again at the top with tile 15 and by the
+  project's flat power run.
+- The banks alone save about 65 mW, some 17% of the 377 mW baseline, short of the 20% target. The tile's
+  row register, which loads every cycle, is the next contributor, and its gate is not yet in the design.
+- The first build with gated banks is a trial on release 1.1's tile, and its sign-off is not yet complete.
+- The ECO's early route of its balanced clock nets took the stage from 33 to 79 minutes.
 - The tile tree's mean insertion delay is 188 ps at SS, 8 ps over its 180 ps share of the 595 ps target.
-  The target across both levels is met (551.0 ps).
+  The target across both levels is met (551.0 ps in release 1.1).
 - Read with the tile's early views beside its late ones, the top's worst hold at FF is 4.917 ps, against
   8.111 ps at sign-off on the late views alone, on the path from tile 8's `bank_write_address[4]` into
   bank 8 (handoff-sdc-2, view-check-2). Sign-off does not read the early views, so no sign-off check
@@ -81,6 +99,8 @@ Open or weak:
 - The mutant proofs reach the top by an argument on its wiring, not by a machine proof, and the sign-off
   command still counts the four survivors. Mutant 28's demonstration rests on one input sequence at one
   tile index, so a change of the rotator's latency needs a new sequence.
+- The bank model's level arming can arm at time zero in a two-state run from random starts and judge the
+  few cycles before reset, as the old arming could (design review, finding 30).
 
 Open items of sign-off stand in `tb/pending`, a row each. Up to release 1.1 they stood in `signoff/pending`.
 
@@ -96,8 +116,10 @@ CI runs it through `.ci/run`, with its steps side by side (`make -j 4`), in abou
 clone. It checks the bench cases against the model, runs the model's self-test, the four-state run, and
 the testbench with coverage and mutants through `signoff`, takes the tile through placement with
 `signoff --early` and its floorplan check, and runs `signoff --early` on the synthesised top.
-`make -j 2 mutant-proofs` (about 11 minutes on two threads) and `make mutant-proofs-demonstration`, which
-runs the miters that must rise, stay out of CI.
+`make -j 2 mutant-proofs` (about 15 to 19 minutes on two threads) and `make mutant-proofs-demonstration`,
+which runs the miters that must rise, stay out of CI, as do `make word-rule-demonstration` (about 12
+minutes) and `make bank-model-arming` (about 8 minutes), which run the bank model's check on a design
+without the word rule and on the committed one.
 
 `make -k signoff` builds both levels from a clean checkout to GDS, runs `signoff --record` on each and
 then the project's own checks, which read the netlists and parasitics that sign-off writes. It takes about

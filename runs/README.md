@@ -136,3 +136,12 @@ area in um2. Records are in the .rst files named in the last column.
 | word-rule-demonstration-2 | qra_top | script of 4c51513 on ed2c417 | `make word-rule-demonstration`: PASS; without the word rule, RTL and netlist stop at 311 ns on bank 7, word 3; armed at the read clock edge the model stays silent through 138 same-word reads and the bench passes; 751 s, Verilator 3.2 GB | | | | | | | | word_rule_demonstration.rst |
 | word-rule-bad-1 | qra_top | script of 4c51513 with 83c8e13's bank model (`--model`) | FAIL, as it must: neither RTL nor netlist stops, 2 of 4 runs not as expected; 757 s | | | | | | | | word_rule_demonstration.rst |
 | bank-model-arming-1 | qra_top | script of 4c51513 on ed2c417 | `make bank-model-arming`: PASS, 21 of 21 runs (every bench test, and the workload from zeros, ones and 8 random starts); all 16 banks armed, at 0 ps from sign-off's start, none reporting; 493 s | | | | | | | | word_rule_demonstration.rst |
+| tile-signoff-18 | qra_tile | e2abf0a on the tile of the third build of 4ac05b7 (release 1.1's tile), power taken at tile 15 | full `signoff`: FAIL on `record` alone (power 13.917 mW against 2.3303 recorded for tile 0); every other check passes, IR drop 0.327% | +17.6 `signoff` | 0 | +6.1 `signoff` | | 0 | 28,647 | 4,307 | release_1_2_first_build.rst |
+| tile-signoff-19 | qra_tile | as tile-signoff-18, `--record` in the trial checkout | full `signoff`: PASS, 27 checks, power 13.917 mW at tile 15 | +17.6 `signoff` | 0 | +6.1 `signoff` | | 0 | 28,647 | 4,307 | release_1_2_first_build.rst |
+| top-route-12 | qra_top | 4ac05b7, third build (release 1.1 baseline for power) | detailed route, killed by the kernel's out-of-memory killer at 21:52 beside Verilator builds | | | | | | | | release_1_2_first_build.rst |
+| top-place-15 | qra_top | e2abf0a (gated bank clocks, row-load enable trees), tile of the third build of 4ac05b7 | placement: 32 bank gates beside their pins, 9 row-load enable nets cut into groups of at most 24 | -19.6 | -28 | | | | | | release_1_2_first_build.rst |
+| top-cts-16 | qra_top | e2abf0a | clock tree: bank pairs 4 delay buffers each, insertion 570.2 ps at SS in the stage's report | +7.8 | 0 | +6.6 | | | 28,290 | 3,767 | release_1_2_first_build.rst |
+| top-groute-5 | qra_top | e2abf0a | global route | -76.6 | -1394 | +12.3 | 0 | | 28,963 | | release_1_2_first_build.rst |
+| top-route-13 | qra_top | e2abf0a | detailed route, extracted, 54 min beside the baseline's route | +6.7 | 0 | +7.7 | | 0 router markers | 28,963 | 3,839 | release_1_2_first_build.rst |
+| top-eco-13 | qra_top | e2abf0a | ECO with the balanced clock nets routed before the repairs: +9.4 / +4.2 ps in the repairs, +9.3 / +5.9 ps after the final route; 79 min, 24.9 GB | +9.3 | 0 | +5.9 | | 0 router markers | 28,970 | 3,842 | release_1_2_first_build.rst |
+| top-vt-13 | qra_top | e2abf0a | Vt swap (113 cells, 1 undone), reports, GDS | +24.1 (Vt stage's log) | 0 | +4.1 (Vt stage's log) | | | 28,970 | | release_1_2_first_build.rst |
