@@ -17,7 +17,8 @@ release 1.1 before the bank clocks were gated. Findings 28 to 34 come from a
 review of the gated bank clocks, which saw only the requirements, the
 specification and the change, and worked its cases with the kit's tables and
 small timer runs of its own. Findings 35 to 38 are the release 1.2 work of
-power recovery itself, one for each part of it. The fixes below are part of
+power recovery itself, one for each part of it, and finding 39 was found on
+the first build with gated bank clocks. The fixes below are part of
 the specification.
 
 A finding closes when the test or run in its last column exists and passes.
@@ -367,7 +368,10 @@ The status column says which findings have reached that point, and reads
        pins behind them at the tiles' earliest registers, as before.
      - the tree stage's report of the bank groups on the first build with
        gated bank clocks
-     - open
+     - closed: each bank pair kept four delay buffers, the head's lighter
+       load taking back most of the gate's delay, and the macro pins came
+       within +3.4 to +16.1 ps at SS and -4.0 to -12.3 ps at FF of the
+       tiles' earliest registers after the ECO (top-cts-16, top-eco-13)
    * - 30
      - In a two-state simulator the level-armed check arms at time zero when
        both random enables come up low, and can then judge the few cycles
@@ -448,6 +452,19 @@ The status column says which findings have reached that point, and reads
        the balanced clock nets before its repairs.
      - ``make -k signoff`` of the release build
      - open
+
+   * - 39
+     - On the first build with gated bank clocks the ECO's routes left the
+       clock root net with an M4 jog on the track of the hop
+       ``link_direction[390]``. The ECO then laid that hop straight over the
+       jog, because laying a hop straight replaces its wire without looking
+       at other nets on the track, and sign-off's LVS found the short.
+     - serious
+     - Not yet fixed. After laying a hop straight, every other net with a
+       shape on its track must lose its wire and be routed again, and the
+       stage must stop on any short that remains.
+     - sign-off's ``lvs`` and ``routing`` on the next build
+     - open (top-signoff-16 fails ``lvs`` on this short)
 
 The design review of the plan also checked and found sound the pass counts and
 the order argument for bit exactness, the bank addressing of 16 slots by 8

@@ -92,3 +92,24 @@ The trial's shortcut left the tile's typical view unbuilt, because ``make top-gd
 the top's first sign-off attempt stopped on it (``there is no file build/qra_tile/qra_tile_typical.lib``).
 The view was built (1.7 minutes) and sign-off started again. A build from a clean checkout makes it with
 ``make tile-finish``.
+
+A short from the straight crossings
+-----------------------------------
+
+The top's sign-off failed ``lvs`` on one short::
+
+    FAIL  lvs          6 of 7 items passed, 916 s
+            fail shorts: 1 shorts: clock_root_out to link_direction[390]
+
+``link_direction[390]`` is the hop of direction bit 0 from tile 0 to tile 1, a straight M4 wire across the
+channel at y = 72.348 um (x = 118.968 to 128.928 um). The ECO's routes left ``clock_root_out`` with an M4 jog of 0.576 um on that track
+(x = 127.932 to 128.508 um, a VIA45 at each end), and the hop routed around it. The ECO then laid 17 hops
+straight again (``straight crossings: 17 laid straight link_direction\[390\] ...``), and
+``lay_crossings_straight`` drew the hop over the jog, since it replaces a hop's wire without looking at the
+other nets on its track. In release 1.1 the router left every hop on its track, so nothing was laid over
+another net. The ECO's early route of the balanced clock nets took the whole die through the router's
+passes again, which is the likely reason the root net moved here.
+
+The fix belongs in the flow: after laying a hop straight, every other net with a shape on that track must
+lose its wire and be routed again, and the stage must stop if a short remains. It is not yet written, so this
+build's GDS cannot pass LVS.
