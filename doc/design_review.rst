@@ -460,11 +460,13 @@ The status column says which findings have reached that point, and reads
        jog, because laying a hop straight replaces its wire without looking
        at other nets on the track, and sign-off's LVS found the short.
      - serious
-     - Not yet fixed. After laying a hop straight, every other net with a
-       shape on its track must lose its wire and be routed again, and the
-       stage must stop on any short that remains.
+     - After laying hops straight, the ECO finds every other net with a
+       shape on their tracks, takes its wire away and routes it again, and
+       stops if one remains. The Vt stage stops on any such net. On the
+       first build's database the search names exactly ``clock_root_out``.
      - sign-off's ``lvs`` and ``routing`` on the next build
-     - open (top-signoff-16 fails ``lvs`` on this short)
+     - open: the repair has not yet run in a build (top-signoff-16 fails
+       ``lvs`` on this short)
 
 The design review of the plan also checked and found sound the pass counts and
 the order argument for bit exactness, the bank addressing of 16 slots by 8

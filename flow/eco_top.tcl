@@ -634,7 +634,31 @@ if {$marker_count} {
 }
 
 # Straight crossings
-lay_crossings_straight
+# A net that the routes left on the track of a hop laid straight loses its wire and is routed again, while
+# the hop keeps its straight wire.
+set straightened [lay_crossings_straight]
+for {set round 1} {1} {incr round} {
+  set blockers [crossing_track_blockers $straightened]
+  if {![dict size $blockers]} break
+  if {$round > 2} {
+    error "nets still on the tracks of hops laid straight: [dict keys $blockers]"
+  }
+  puts "straight crossings: [dict size $blockers] nets on the tracks of hops laid straight, routed again:\
+    [dict keys $blockers]"
+  global_route -start_incremental
+  foreach name [dict keys $blockers] {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  global_route -end_incremental
+  route_with_retries $top_dir/6_eco_tracks_drc.rpt
+  set report [open $top_dir/6_eco_tracks_drc.rpt]
+  set marker_count [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  if {$marker_count} {
+    error "the route that cleared the hops' tracks left $marker_count router markers"
+  }
+  set straightened [concat $straightened [lay_crossings_straight]]
+}
 
 # Fill
 filler_placement [top_fillers]

@@ -399,4 +399,78 @@ proc lay_crossings_straight {} {
     lappend straightened [$net getName]
   }
   puts "straight crossings: [llength $straightened] laid straight [join $straightened { }]"
+  return $straightened
+}
+
+# Other signal nets with a wire shape closer to a hop laid straight than the layer's spacing
+# A hop laid straight replaces the router's wire without looking at its track, and on the first build with
+# gated bank clocks it was drawn over an M4 jog of clk's root net, which sign-off's LVS found as a short.
+proc crossing_track_blockers {names} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  # A wire may leave its pins' box by a detour, so the first filter keeps every net within 20 um of it.
+  set reach [expr {round(20.0 * $dbu)}]
+  set path [odb::dbWirePathItr]
+  set segment [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set blockers {}
+  foreach name $names {
+    set net [$block findNet $name]
+    set hop_layer ""
+    set box {}
+    $path begin [$net getWire]
+    while {[$path getNextPath $segment]} {
+      while {[$path getNextShape $shape]} {
+        set item [$shape cget -shape]
+        if {[$item isVia]} continue
+        set hop_layer [$item getTechLayer]
+        set edges [list [$item xMin] [$item yMin] [$item xMax] [$item yMax]]
+        if {![llength $box]} {
+          set box $edges
+        } else {
+          set box [list [expr {min([lindex $box 0], [lindex $edges 0])}] [expr {min([lindex $box 1], [lindex $edges 1])}] \
+            [expr {max([lindex $box 2], [lindex $edges 2])}] [expr {max([lindex $box 3], [lindex $edges 3])}]]
+        }
+      }
+    }
+    if {$hop_layer eq ""} {
+      error "the hop $name has no wire segment"
+    }
+    set spacing [$hop_layer getSpacing]
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - $spacing}]
+    set y0 [expr {$y0 - $spacing}]
+    set x1 [expr {$x1 + $spacing}]
+    set y1 [expr {$y1 + $spacing}]
+    foreach other [$block getNets] {
+      if {$other eq $net || [$other getSigType] in {POWER GROUND} || [$other getWire] eq "NULL"} continue
+      set pins [$other getTermBBox]
+      if {[$pins xMax] + $reach < $x0 || [$pins xMin] - $reach > $x1 ||
+          [$pins yMax] + $reach < $y0 || [$pins yMin] - $reach > $y1} continue
+      set hit 0
+      $path begin [$other getWire]
+      while {[$path getNextPath $segment]} {
+        while {[$path getNextShape $shape]} {
+          set item [$shape cget -shape]
+          if {[$item isVia]} {
+            # A via is taken as its centre, grown by the layer's width for its landing.
+            set via [$item getTechVia]
+            if {$via eq "NULL" || $hop_layer ni [list [$via getBottomLayer] [$via getTopLayer]]} continue
+            lassign [$item getViaXY] x y
+            set grow [$hop_layer getWidth]
+            if {$x + $grow > $x0 && $x - $grow < $x1 && $y + $grow > $y0 && $y - $grow < $y1} {
+              set hit 1
+            }
+          } elseif {[$item getTechLayer] eq $hop_layer && [$item xMax] > $x0 && [$item xMin] < $x1 &&
+                    [$item yMax] > $y0 && [$item yMin] < $y1} {
+            set hit 1
+          }
+        }
+      }
+      if {$hit} {
+        dict set blockers [$other getName] $name
+      }
+    }
+  }
+  return $blockers
 }

@@ -30,7 +30,10 @@ set block [ord::get_db_block]
 # A database from an ECO stage without the straightening gets it here. Only the wires of such nets change,
 # and the final extraction below reads them.
 keep_crossings_straight
-lay_crossings_straight
+set blockers [crossing_track_blockers [lay_crossings_straight]]
+if {[dict size $blockers]} {
+  error "hops laid straight here run over other nets, which this stage cannot route: $blockers"
+}
 write_top_summary $top_dir/7_vt_before.rpt
 puts [exec cat $top_dir/7_vt_before.rpt]
 

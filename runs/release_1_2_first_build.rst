@@ -110,6 +110,14 @@ other nets on its track. In release 1.1 the router left every hop on its track, 
 another net. The ECO's early route of the balanced clock nets took the whole die through the router's
 passes again, which is the likely reason the root net moved here.
 
-The fix belongs in the flow: after laying a hop straight, every other net with a shape on that track must
-lose its wire and be routed again, and the stage must stop if a short remains. It is not yet written, so this
-build's GDS cannot pass LVS.
+The flow now looks for such nets (``crossing_track_blockers`` in the top's setup): every signal net with a
+wire segment closer to a hop laid straight than the layer's spacing, or a via on the hop's layer within its
+width. On this build's final database it names exactly the net that sign-off's LVS named, in 14 seconds::
+
+    hops 17
+    blockers: clock_root_out {link_direction\[390\]} (14 s)
+
+The ECO now takes the wires of those nets away and routes them again after laying the hops straight, at
+most twice, and stops if a net is still on a hop's track or the router leaves a marker. The Vt stage stops
+on any such net, since it routes nothing. This repair has not yet run in a build, so this build's GDS keeps
+its short and cannot pass LVS.

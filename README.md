@@ -90,7 +90,8 @@ Open or weak:
   row register, which loads every cycle, is the next contributor, and its gate is not yet in the design.
 - The first build with gated banks is a trial on release 1.1's tile. Its sign-off fails LVS on one short,
   where the ECO laid the hop `link_direction[390]` straight over a jog of the clock root net (design review,
-  finding 39). The flow does not yet clear a hop's track before laying it straight.
+  finding 39). The ECO now clears a hop's track and routes the other net again, but that repair has not yet
+  run in a build.
 - The ECO's early route of its balanced clock nets took the stage from 33 to 79 minutes.
 - The tile tree's mean insertion delay is 188 ps at SS, 8 ps over its 180 ps share of the 595 ps target.
   The target across both levels is met (551.0 ps in release 1.1).
