@@ -20,7 +20,32 @@ Release 1.1's power figure of 191.98 mW (top-signoff-14) took every tile copy
 at the power of tile 0. Tile 0 is the idlest copy, since it takes part only in
 pass-0 waves and egress reads, so that figure was not a bound. From release 1.2
 on, sign-off takes the tile's power at tile 15, the busiest copy, and a flat
-figure of all 16 copies stands beside it.
+figure of all 16 copies stands beside it. On release 1.1's tile, tile 15
+draws 13.92 mW against tile 0's 2.33 mW (tile-signoff-18), so release 1.1's
+top is about 377 mW counted the same way. The target is at least 20% below
+that, with the banks' Liberty power at most 40% of release 1.1's
+(specification, section Power target of release 1.2).
+
+The changes so far:
+
+* Each bank's ``rclk`` and ``wclk`` run through a clock gate of their own
+  (``ICGx4_ASAP7_75t_SL``, test enable tied low), placed beside the macro
+  pin on the bank pair's clock head. The function checks pass as in release
+  1.1 (bench-2, four-state-1), and five new proofs show that a mutant which
+  only keeps a bank clock running leaves the macro's reads and writes as they
+  are (mutant-proofs-3).
+* The bank model arms its read-during-write check on the enables' level
+  (word-rule-demonstration-2, bank-model-arming-1).
+* The tile's bank and feedthrough enables have budgets of their own, 305 ps
+  and 135 ps after the tile.
+* The row-load enables of the ingress get a planned buffer level at
+  placement, the ECO routes its balanced clock nets before its repairs, and
+  the ECO clears the tracks of the hops it lays straight.
+
+A first build of the top with these changes, on release 1.1's tile, is
+recorded in `First build with gated bank clocks
+<../runs/release_1_2_first_build.rst>`__. It is a trial, not a release
+build.
 
 Release 1.1
 ===========
