@@ -191,7 +191,9 @@ foreach net [$block getNets] {
 
 # Register groups
 # Registers west of the array form two groups, split at the height of the root, and every other register joins
-# the column whose tile clock pin is nearest in x. The southern west group and the columns hang on south taps,
+# the column whose tile clock pin is nearest in x, on the south trunk or, above the root's height, on the
+# middle one. On the first build with gated bank clocks a register in the middle channel hung on column 0's
+# south tree, 110 um from its leaf buffers, with 107 ps of clock slew at TT against sign-off's 60 ps. The southern west group and the columns hang on south taps,
 # and the northern west group on the first north tile's tap, so each latency is made of the same wire and
 # buffers as the tiles' and follows them from corner to corner. One west group hung on the south trunk left
 # the registers at the strip's north end 70 ps after the rest.
@@ -203,13 +205,15 @@ foreach iterm $register_pins {
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     set group [expr {$y < $split_y ? "west_south" : "west_north"}]
   } else {
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set row [expr {$y < $split_y ? $south_row : $north_row}]
     set column 0
-    for {set index 1} {$index < [llength $south_row]} {incr index} {
-      if {abs([lindex $south_row $index 0] - $x) < abs([lindex $south_row $column 0] - $x)} {
+    for {set index 1} {$index < [llength $row]} {incr index} {
+      if {abs([lindex $row $index 0] - $x) < abs([lindex $row $column 0] - $x)} {
         set column $index
       }
     }
-    set group column_$column
+    set group [expr {$y < $split_y ? "column_$column" : "middle_$column"}]
   }
   dict lappend group_pins $group $iterm
 }
@@ -227,6 +231,11 @@ dict for {group pins} $group_pins {
   } elseif {$group eq "west_north"} {
     set feed_net [lindex $middle_taps 0]
     set x [expr {$array_west - 4.0}]
+    set y $middle_y
+  } elseif {[string match middle_* $group]} {
+    set column [string range $group 7 end]
+    set feed_net [lindex $middle_taps $column]
+    set x [expr {[lindex $north_row $column 0] + 2.0}]
     set y $middle_y
   } else {
     set column [string range $group 7 end]

@@ -76,7 +76,7 @@ proc clock_group {iterm} {
     if {$driver eq "NULL"} {
       return none
     }
-    if {[regexp {^clock_((column|banks)_[0-9]+|west_north|west_south)$} [$driver getName] -> group]} {
+    if {[regexp {^clock_((column|middle|banks)_[0-9]+|west_north|west_south)$} [$driver getName] -> group]} {
       return $group
     }
     set input [$driver findITerm A]
