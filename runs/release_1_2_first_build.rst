@@ -121,3 +121,62 @@ The ECO now takes the wires of those nets away and routes them again after layin
 most twice, and stops if a net is still on a hop's track or the router leaves a marker. The Vt stage stops
 on any such net, since it routes nothing. This repair has not yet run in a build, so this build's GDS keeps
 its short and cannot pass LVS.
+
+The top's sign-off
+------------------
+
+The tile's run took the tile's power at tile 15 and, run with ``--record`` in the trial checkout so that its
+record check compares with its own figures, passed (tile-signoff-19)::
+
+    SIGNOFF PASS qra_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The top's ``signoff run signoff/qra_top.toml --record -j 8`` (top-signoff-16, 00:12 to past 01:30, beside
+the other runs) passed every timing, function and layout check it had reached by 01:30 but two::
+
+    PASS  slack        36 of 36 items passed, 1960 s
+    PASS  electrical   13 of 13 items passed, 1957 s
+    PASS  drc          3 of 3 items passed, 3555 s
+    PASS  power        4 of 4 items passed, 3976 s
+            note: each qra_tile counts with the 13.92 mW of its own run
+    FAIL  lvs          6 of 7 items passed, 916 s
+            fail shorts: 1 shorts: clock_root_out to link_direction[390]
+    FAIL  clocks       14 of 16 items passed, 3452 s
+            fail slew/func/TT: 106.73 ps (at most 60), blocks_waiting[4]$_SDFF_PN0_/CLK; 1 of 3881 pins over
+
+The LVS short is the one above. The clock slew miss is one register of the sequencer,
+``blocks_waiting[4]``, which the placement put in the middle channel at (45.25, 173.88) um while the tree
+stage grouped registers by x alone and hung it on column 0's south tree. Its net,
+``clknet_2_3__leaf_clock_column_0_out``, drives ten leaf buffers near y = 35 to 66 um and this one register
+110 um away. The tree stage now puts registers above the root's height on the middle trunk's nearest tap.
+Run again on this build's scan database, the stage puts the register alone in ``middle_0`` and reads an
+insertion delay of 561.5 ps and skew of 44.2 and 44.7 ps at SS and FF, against 570.2 and 52.9 and 61.4 ps,
+with setup +9.4 ps and hold +14.4 ps after its repair (+7.8 and +6.6 ps before).
+
+Power
+-----
+
+Sign-off's power report (``power/instances.tsv``) gives the 16 banks 23.81 mW of Liberty power in all, from
+0.23 mW at bank 0 to 3.25 mW at bank 15, each with 0.13 mW of leakage. In release 1.1 the banks' Liberty
+power was 94.4 mW (integration notes, section Power), so the gated banks draw about 25% of it, inside the
+40% target. The 32 gates draw 0.14 mW. The top's own cells other than the banks draw 11.99 mW, and every
+tile copy counts at tile 15's 13.92 mW, with sign-off's 3 mW for each bank on top.
+
+===================================  =====================  ======================
+Top at TT, bench workload            release 1.1 at tile 15  this build
+===================================  =====================  ======================
+Tiles, 16 x the tile's run           222.7 mW                222.7 mW
+Banks, Liberty                       94.4 mW                 23.8 mW
+Banks, sign-off's 3 mW each          48.0 mW                 48.0 mW
+Top logic, clock and gates           12.2 mW                 12.1 mW
+Total                                377.4 mW                306.6 mW (-18.8%)
+===================================  =====================  ======================
+
+Release 1.1's column is release 1.1's recorded figures with the tile taken at tile 15
+(``191.98 + 16 x (13.92 - 2.33)``), not a new measurement, because the rebuild of release 1.1 that was to be
+measured again had not reached its ECO by the end of the session. This build's total is the sum of sign-off's
+instance report, 16 tile copies and the banks' 3 mW. The banks alone take the top 18.8% down, short of the
+20% target, as the specification's derivation expected. The rest must come from the tiles.
+
+Not run on this build: the project's own checks (flat timing, clock tree across both levels, scan shift,
+levels, crossings), the release bars, the hand-off, the flat power run and the second build. The row
+register's gate in the tile is not part of it.
