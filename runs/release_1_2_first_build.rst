@@ -177,6 +177,10 @@ measured again had not reached its ECO by the end of the session. This build's t
 instance report, 16 tile copies and the banks' 3 mW. The banks alone take the top 18.8% down, short of the
 20% target, as the specification's derivation expected. The rest must come from the tiles.
 
+The static drop passed at 1.52% on VSS (10.6 mV) and 1.05% on VDD (7.37 mV), against 1.31% and 1.21% in
+release 1.1 and the top's 2.0% limit. It rose although the banks draw less, because every tile copy now
+draws tile 15's 13.92 mW instead of tile 0's 2.33 mW.
+
 Not run on this build: the project's own checks (flat timing, clock tree across both levels, scan shift,
 levels, crossings), the release bars, the hand-off, the flat power run and the second build. The row
 register's gate in the tile is not part of it.
