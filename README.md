@@ -90,7 +90,8 @@ Open or weak:
   row register, which loads every cycle, is the next contributor, and its gate is not yet in the design.
 - The first build with gated banks (e2abf0a, a trial on release 1.1's tile) brings the top to an estimated
   306.6 mW, 18.8% below the 377.4 mW baseline, with the banks' Liberty power at 23.8 mW, 25% of release 1.1's
-  94.4 mW (top-signoff-16). Its timing, electrical, DRC and power checks pass. Its clock check failed on one
+  94.4 mW (top-signoff-16). Its timing, electrical, DRC, power and IR checks pass (VSS drop 1.52% with every
+  tile at tile 15's power). Its clock check failed on one
   register hung on a distant tree (fixed in the tree stage, top-cts-17, not yet built).
 - The same build's sign-off fails LVS on one short,
   where the ECO laid the hop `link_direction[390]` straight over a jog of the clock root net (design review,
