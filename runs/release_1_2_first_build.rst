@@ -130,8 +130,14 @@ record check compares with its own figures, passed (tile-signoff-19)::
 
     SIGNOFF PASS qra_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-The top's ``signoff run signoff/qra_top.toml --record -j 8`` (top-signoff-16, 00:12 to past 01:30, beside
-the other runs) passed every timing, function and layout check it had reached by 01:30 but two::
+The top's ``signoff run signoff/qra_top.toml --record -j 8`` (top-signoff-16, 00:12 to 01:44, beside the
+other runs) ended in SIGNOFF FAIL, 26 checks passed, with ``routing``, ``lvs`` and ``clocks`` failed::
+
+    SIGNOFF FAIL qra_top (not signed off): 26 passed; failed: routing, lvs, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... cell_area_um2=3841.9 wire_length_um=6.6017e+05 power_mw=306.62 period_ns=0.9375
+             setup_slack_ns=0.024145 hold_slack_ns=0.004911 timed_endpoints=45038 exceptions=15 ...
+    FAIL  routing      3 of 5 items passed, 5116 s
+            fail shorts: 1 shorts: clock_root_out to link_direction[390] on M4 at 128.220 72.348 um
 
     PASS  slack        36 of 36 items passed, 1960 s
     PASS  electrical   13 of 13 items passed, 1957 s
@@ -143,7 +149,8 @@ the other runs) passed every timing, function and layout check it had reached by
     FAIL  clocks       14 of 16 items passed, 3452 s
             fail slew/func/TT: 106.73 ps (at most 60), blocks_waiting[4]$_SDFF_PN0_/CLK; 1 of 3881 pins over
 
-The LVS short is the one above. The clock slew miss is one register of the sequencer,
+Setup is +24.1 ps at SS and hold +4.9 ps at FF, against +16.9 and +8.1 ps in release 1.1, so hold is
+thinner by 3.2 ps. The routing and LVS fails are the short above. The clock slew miss is one register of the sequencer,
 ``blocks_waiting[4]``, which the placement put in the middle channel at (45.25, 173.88) um while the tree
 stage grouped registers by x alone and hung it on column 0's south tree. Its net,
 ``clknet_2_3__leaf_clock_column_0_out``, drives ten leaf buffers near y = 35 to 66 um and this one register
@@ -168,13 +175,13 @@ Tiles, 16 x the tile's run           222.7 mW                222.7 mW
 Banks, Liberty                       94.4 mW                 23.8 mW
 Banks, sign-off's 3 mW each          48.0 mW                 48.0 mW
 Top logic, clock and gates           12.2 mW                 12.1 mW
-Total                                377.4 mW                306.6 mW (-18.8%)
+Total (sign-off's ``power_mw``)      377.4 mW                306.62 mW (-18.8%)
 ===================================  =====================  ======================
 
 Release 1.1's column is release 1.1's recorded figures with the tile taken at tile 15
 (``191.98 + 16 x (13.92 - 2.33)``), not a new measurement, because the rebuild of release 1.1 that was to be
-measured again had not reached its ECO by the end of the session. This build's total is the sum of sign-off's
-instance report, 16 tile copies and the banks' 3 mW. The banks alone take the top 18.8% down, short of the
+measured again had not reached its ECO by the end of the session. This build's total is sign-off's
+``power_mw``, which equals the sum of its instance report, 16 tile copies and the banks' 3 mW. The banks alone take the top 18.8% down, short of the
 20% target, as the specification's derivation expected. The rest must come from the tiles.
 
 The static drop passed at 1.52% on VSS (10.6 mV) and 1.05% on VDD (7.37 mV), against 1.31% and 1.21% in

@@ -88,12 +88,13 @@ Open or weak:
   project's flat power run.
 - The banks alone save about 65 mW, some 17% of the 377 mW baseline, short of the 20% target. The tile's
   row register, which loads every cycle, is the next contributor, and its gate is not yet in the design.
-- The first build with gated banks (e2abf0a, a trial on release 1.1's tile) brings the top to an estimated
-  306.6 mW, 18.8% below the 377.4 mW baseline, with the banks' Liberty power at 23.8 mW, 25% of release 1.1's
-  94.4 mW (top-signoff-16). Its timing, electrical, DRC, power and IR checks pass (VSS drop 1.52% with every
+- The first build with gated banks (e2abf0a, a trial on release 1.1's tile) brings the top to 306.62 mW at
+  sign-off, 18.8% below the 377.4 mW baseline, with the banks' Liberty power at 23.8 mW, 25% of release 1.1's
+  94.4 mW (top-signoff-16, SIGNOFF FAIL with 26 checks passed). Its timing (setup +24.1 ps, hold +4.9 ps,
+  3.2 ps thinner than release 1.1's), electrical, DRC, power and IR checks pass (VSS drop 1.52% with every
   tile at tile 15's power). Its clock check failed on one
   register hung on a distant tree (fixed in the tree stage, top-cts-17, not yet built).
-- The same build's sign-off fails LVS on one short,
+- The same build's sign-off fails routing and LVS on one short,
   where the ECO laid the hop `link_direction[390]` straight over a jog of the clock root net (design review,
   finding 39). The ECO now clears a hop's track and routes the other net again, but that repair has not yet
   run in a build.

@@ -145,5 +145,5 @@ area in um2. Records are in the .rst files named in the last column.
 | top-route-13 | qra_top | e2abf0a | detailed route, extracted, 54 min beside the baseline's route | +6.7 | 0 | +7.7 | | 0 router markers | 28,963 | 3,839 | release_1_2_first_build.rst |
 | top-eco-13 | qra_top | e2abf0a | ECO with the balanced clock nets routed before the repairs: +9.4 / +4.2 ps in the repairs, +9.3 / +5.9 ps after the final route; 79 min, 24.9 GB | +9.3 | 0 | +5.9 | | 0 router markers | 28,970 | 3,842 | release_1_2_first_build.rst |
 | top-vt-13 | qra_top | e2abf0a | Vt swap (113 cells, 1 undone), reports, GDS | +24.1 (Vt stage's log) | 0 | +4.1 (Vt stage's log) | | | 28,970 | | release_1_2_first_build.rst |
-| top-signoff-16 | qra_top | e2abf0a, first build with gated bank clocks, `--record` in the trial checkout | full `signoff`, by 01:30: slack, electrical, drc, power and the function checks pass; `lvs` fails on one short (clock_root_out to link_direction[390]) and `clocks` on one register's clock slew (106.73 ps at TT, blocks_waiting[4]); banks' Liberty power 23.81 mW | pass `signoff` | | pass `signoff` | | 0 (drc) | | | release_1_2_first_build.rst |
+| top-signoff-16 | qra_top | e2abf0a, first build with gated bank clocks, `--record` in the trial checkout | full `signoff`: FAIL, 26 passed; `routing` and `lvs` fail on one short (clock_root_out to link_direction[390]) and `clocks` on one register's clock slew (106.73 ps at TT, blocks_waiting[4]); power 306.62 mW, banks' Liberty power 23.81 mW, IR 1.52% | +24.1 `signoff` | 0 | +4.9 `signoff` | | 0 (drc) | | 3,842 | release_1_2_first_build.rst |
 | top-cts-17 | qra_top | 0a5d328's tree stage on top-place-15's scan database | clock tree with a middle-trunk group: blocks_waiting[4] alone in middle_0, insertion 561.5 ps, skew 44.2 / 44.7 ps at SS / FF | +9.4 | 0 | +14.4 | | | | | release_1_2_first_build.rst |
