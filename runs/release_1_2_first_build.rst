@@ -168,21 +168,21 @@ power was 94.4 mW (integration notes, section Power), so the gated banks draw ab
 40% target. The 32 gates draw 0.14 mW. The top's own cells other than the banks draw 11.99 mW, and every
 tile copy counts at tile 15's 13.92 mW, with sign-off's 3 mW for each bank on top.
 
-===================================  =====================  ======================
-Top at TT, bench workload            release 1.1 at tile 15  this build
-===================================  =====================  ======================
-Tiles, 16 x the tile's run           222.7 mW                222.7 mW
-Banks, Liberty                       94.4 mW                 23.8 mW
-Banks, sign-off's 3 mW each          48.0 mW                 48.0 mW
-Top logic, clock and gates           12.2 mW                 12.1 mW
-Total (sign-off's ``power_mw``)      377.4 mW                306.62 mW (-18.8%)
-===================================  =====================  ======================
+=================================  ========================  ====================
+Top at TT, bench workload          release 1.1 at tile 15    this build
+=================================  ========================  ====================
+Tiles, 16 x the tile's run         222.7 mW                  222.7 mW
+Banks, Liberty                     94.4 mW                   23.8 mW
+Banks, sign-off's 3 mW each        48.0 mW                   48.0 mW
+Top logic, clock and gates         12.2 mW                   12.1 mW
+Total (sign-off's ``power_mw``)    377.4 mW                  306.62 mW (-18.8%)
+=================================  ========================  ====================
 
-Release 1.1's column is release 1.1's recorded figures with the tile taken at tile 15
-(``191.98 + 16 x (13.92 - 2.33)``), not a new measurement, because the rebuild of release 1.1 that was to be
-measured again had not reached its ECO by the end of the session. This build's total is sign-off's
-``power_mw``, which equals the sum of its instance report, 16 tile copies and the banks' 3 mW. The banks alone take the top 18.8% down, short of the
-20% target, as the specification's derivation expected. The rest must come from the tiles.
+Release 1.1's column is release 1.1's recorded figures with the tile taken at tile 15 (``191.98 + 16 x (13.92
+- 2.33)``), not a new measurement, because the rebuild of release 1.1 that was to be measured again had not
+reached its ECO by the end of the session. This build's total is sign-off's ``power_mw``, which equals the sum
+of its instance report, 16 tile copies and the banks' 3 mW. The banks alone take the top 18.8% down, short of
+the 20% target, as the specification's derivation expected. The rest must come from the tiles.
 
 The static drop passed at 1.52% on VSS (10.6 mV) and 1.05% on VDD (7.37 mV), against 1.31% and 1.21% in
 release 1.1 and the top's 2.0% limit. It rose although the banks draw less, because every tile copy now
