@@ -435,7 +435,8 @@ The status column says which findings have reached that point, and reads
      - note
      - Section Gated bank clocks.
      - the top's sign-off of the first build with gated bank clocks
-     - open
+     - open: banks' Liberty power 23.81 mW, 25% of release 1.1's 94.4 mW;
+       top 306.62 mW, 18.8% below 377.4 mW, short of 20% (top-signoff-16)
    * - 37
      - Recovery beyond the banks, judged on the busiest tile and the flat
        figure.
@@ -451,7 +452,9 @@ The status column says which findings have reached that point, and reads
      - The placement builds the row-load enable's tree, and the ECO routes
        the balanced clock nets before its repairs.
      - ``make -k signoff`` of the release build
-     - open
+     - open: the first build fails routing and LVS on one short
+       (finding 39) and the clock slew of one register, both fixed in the
+       flow and not yet built (top-signoff-16, top-cts-17)
 
    * - 39
      - On the first build with gated bank clocks the ECO's routes left the
