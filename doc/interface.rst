@@ -303,10 +303,13 @@ columns 5, 2 and 0, is sent as six beats with these sideband values:
      - 1
      - end of frontal
 
-Any row order gives the same R block. For full rate the rows of a frontal
-should arrive with non-increasing leading columns. A row whose leading column
-is above the next pass of the frontal's youngest row in flight waits at the
-ingress until that row's next pass has reached it or the row has left.
+Any row order gives the same ``R^T R`` up to rounding, and the same R block up
+to rounding where no touched row has a zero diagonal entry. Each order is
+bit-exact with the reference model fed the rows in arrival order. For full rate
+the rows of a frontal should arrive with non-increasing leading columns. A row
+whose leading column is above the next pass of the frontal's youngest row in
+flight waits at the ingress until that row's next pass has reached it or the
+row has left.
 
 The ingress holds one row. Beat 0 is stored with its TUSER fields when it is
 accepted, and the row is complete when beat 1 is accepted.

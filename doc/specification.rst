@@ -154,8 +154,8 @@ and three pipeline stages multiply by its reciprocal in Q1.31:
 ``GAIN = round(2^31 / K26) = round(1304065748.13) = 1304065748`` (hex
 ``4DBA76D4``).
 
-The rounded constant is larger than ``1/K26`` by 6.7e-10 of its value, which is
-below 1.5 LSB even at full scale. The product ``p = w * GAIN`` is a 68-bit
+The rounded constant is smaller than ``1/K26`` by 1.0e-10 of its value, about
+0.3 LSB at full scale. The product ``p = w * GAIN`` is a 68-bit
 signed number with the value ``p / 2^61``.
 
 Rounding and saturation
