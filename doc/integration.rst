@@ -210,7 +210,8 @@ frontal from its first row, since the ingress discards beats until a start of
 frontal. The receiver of the R stream should drop a block that ends without
 TLAST, which it can recognise by a start-of-block beat arriving before the
 TLAST it expects. The interface specification, section Resets, gives the
-details. The repository says nothing about the resets during scan shift.
+details. Shifting leaves the state undefined, so both resets must be applied
+in ``func`` before traffic.
 
 Port budgets
 ============

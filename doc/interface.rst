@@ -385,15 +385,16 @@ the upper bits.
    * - Unmapped offset
      - ERROR
    * - Write to a read-only register
-     - OKAY, the write is ignored
+     - As a read of that register, and the write is ignored
    * - Core-side register while the core is in reset or acknowledging it
      - ERROR
    * - Core-side register while the fabric reset is being acknowledged
      - wait states until the handshake is idle, then as above
 
-A write to a core-side register completes only after the core has taken it,
-so the next row or beat that the core handles sees the new value. A read of a
-core-side register returns the value sampled in the core when the request
+A transfer that ends with ERROR for its size, alignment or offset has no
+effect. A write to a core-side register completes only after the core has taken
+it, so the next row or beat that the core handles sees the new value. A read of
+a core-side register returns the value sampled in the core when the request
 arrived there. Unused bits read as zero, and writes to them are ignored.
 
 Registers
@@ -438,8 +439,8 @@ Registers
      - core
      - RO
      - ``0x00000000``
-     - 0 busy, 7:4 frontals in flight, 12:8 blocks waiting for the egress,
-       31:16 row table occupancy
+     - 0 busy, 7:4 frontals in flight, 12:8 finished blocks not yet sent
+       completely, including the one being sent, 31:16 row table occupancy
    * - 0x18
      - DROPPED
      - core
@@ -471,15 +472,15 @@ Pause
 
 CONTROL bit 0 pauses admission. From the cycle after the core has taken the
 write, ``s_axis_row_tready`` stays low, so no beat is accepted. A row whose
-beat 0 was already accepted waits for its beat 1 until the pause is cleared.
-Rows already taken are processed as usual and their frontals finish. CONTROL
-bit 1 pauses the egress in the same way. No new beat is presented, and a beat
-already presented stays valid until it is accepted. A block can thus be paused
-between any two of its beats, and it resumes where it stopped. Once the write
-has completed, at most the beat already presented is transferred, and neither
-pause withdraws a beat. While the egress is paused, finished blocks keep their
-slots, and once the slots are full a new frontal's first row waits at the
-ingress.
+beat 0 was already accepted waits for its beat 1 until the pause is cleared. A
+row already complete at the ingress is admitted as usual. Rows already taken
+are processed as usual and their frontals finish. CONTROL bit 1 pauses the
+egress in the same way. No new beat is presented, and a beat already presented
+stays valid until it is accepted. A block can thus be paused between any two of
+its beats, and it resumes where it stopped. Once the write has completed, at
+most the beat already presented is transferred, and neither pause withdraws a
+beat. While the egress is paused, finished blocks keep their slots, and once
+the slots are full a new frontal's first row waits at the ingress.
 
 Resets
 ======
@@ -493,8 +494,9 @@ synchroniser, so the core enters reset within three ``clk`` cycles after
 core is in reset:
 
 * ``s_axis_row_tready`` and ``m_axis_r_tvalid`` are low.
-* Frontals in flight, rows held at the ingress and the rest of a block being
-  sent are lost. A block cut this way ends without TLAST.
+* Frontals in flight, finished blocks waiting for the egress, rows held at the
+  ingress and the rest of a block being sent are lost. A block cut this way
+  ends without TLAST.
 * CONTROL, STATUS, DROPPED, ROWS_IN and BLOCKS_OUT return to zero, so both
   pause bits are cleared.
 * An AHB access to a core-side register that starts during the reset ends

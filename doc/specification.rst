@@ -207,9 +207,11 @@ and it skips the gain, so its values are exact.
 Eliminating a row
 =================
 
-A row's leading column ``c`` is its first nonzero column, and the row is sent
-with it. The row needs passes ``c`` to ``TILES-1``, in that order. Entries left
-of ``c`` are ignored. An R block starts empty, with all its rows untouched.
+A row is sent with its leading column ``c``, which is normally its first
+nonzero column. Entry ``c`` may be zero, and a row that is zero from ``c`` on
+is processed by the same rules. The row needs passes ``c`` to ``TILES-1``, in
+that order. Entries left of ``c`` are ignored. An R block starts empty, with
+all its rows untouched.
 
 In pass ``p`` the row meets R row ``p``:
 
@@ -259,8 +261,9 @@ Any row order is correct, but some are slow. Rows should arrive with
 non-increasing leading columns. For example, if a row leading at column 5 is
 followed by one leading at column 3, the second row spends two passes on
 columns 3 and 4 while the first moves ahead, and neither waits. In the other
-order the row leading at column 5 must wait until the first row has issued
-pass 5, two trips round the loop later.
+order the row leading at column 5 waits at the ingress until the first row has
+issued pass 4, one trip round the loop later, and its own pass 5 follows the
+first row's pass 5.
 
 Waves
 =====
