@@ -43,6 +43,7 @@
       "+test=short_frontal",
       "+test=corner_values",
       "+test=registers",
+      "+test=status",
       "+test=random_order",
       "+test=long_carry",
       "+test=random_stress",

@@ -289,13 +289,14 @@ module qra_egress
 
   assign blocks_sent = slot_release_valid;
 
-  // Finished blocks not yet sent
+  // Finished blocks not yet sent completely, the one being sent included
+  // The count is taken straight from the queued and complete bits, so that it moves at the same edge as the
+  // frontal count and busy, which follow their registers directly: a STATUS read then returns one state.
   logic [SLOTS-1:0] queued_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queued_q <= '0;
-      blocks_waiting <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         if (block_open_valid && block_open_slot == 4'(s)) begin
@@ -304,8 +305,9 @@ module qra_egress
           queued_q[s] <= 1'b0;
         end
       end
-      blocks_waiting <= 5'($countones(queued_q & slot_complete));
     end
   end
+
+  assign blocks_waiting = 5'($countones(queued_q & slot_complete));
 
 endmodule

@@ -28,6 +28,14 @@ module qra_tb;
   localparam int EGRESS_READ_GAP = 10;
   localparam int BLOCK_READS = TILES;
 
+  // A frontal of one row finishes about 70 core cycles after its beat 1, and the core samples a read
+  // several cycles after the access starts, so the status run starts its reads 50 cycles after beat 1
+  // and sweeps them over 24 cycles.
+  localparam int STATUS_FIRST_READ = 50;
+  localparam int STATUS_OFFSETS = 48;
+  // Beat 1 of R row 0 needs banks 8 to 15, which answer up to 8 cycles after beat 0 is presented.
+  localparam int STATUS_UPPER_WAIT = 12;
+
   // Register map
   localparam logic [31:0] OFFSET_ID = 32'h00;
   localparam logic [31:0] OFFSET_SCRATCH = 32'h04;
@@ -1667,6 +1675,89 @@ module qra_tb;
     end
   endtask
 
+  // STATUS around a lone frontal's completion and its block's last beat
+  // A read returns a value that STATUS held, so from the frontal's admission until its block has been
+  // sent the frontal is counted once, in flight or waiting, and busy is set whenever a field is not zero.
+  // The reads are swept over the cycle in which the frontal finishes and the cycle in which the last
+  // beat leaves, since a field that moves a cycle after the others shows only there.
+  task automatic check_status_fields(input logic [31:0] data, input bit counted, input string when);
+    if ((data[7:4] != 0 || data[12:8] != 0 || data[31:16] != 0) && data[0] !== 1'b1) begin
+      report_error($sformatf("STATUS reads %08h %s: a field is not zero with busy clear", data, when));
+    end
+    if (counted && data[7:4] + data[12:8] != 1) begin
+      report_error($sformatf("STATUS reads %08h %s: the frontal is counted %0d times in flight or waiting, expected once",
+                             data, when, data[7:4] + data[12:8]));
+    end
+  endtask
+
+  task automatic run_status();
+    logic [31:0] data;
+    int row_beats;
+    int target;
+    int start;
+    int id;
+
+    load_case("short_frontal", 1'b0);
+    reset_all();
+    stream_clear();
+    expect_total = 0;
+    egress_index = 0;
+    row_beats = next_frontal(2);
+    ingress_enable = 1'b1;
+
+    for (int offset = 0; offset < STATUS_OFFSETS; offset++) begin
+      // Completion, with the block held
+      egress_ready_mode = READY_NEVER;
+      target = ingress_accepted + row_beats;
+      stream_append(1'b0, 0, row_beats);
+      expect_range(0, BLOCK_BEATS);
+      start = core_cycle;
+      while (ingress_accepted < target) begin
+        if (core_cycle - start > 2000) begin
+          fatal("status: the frontal's row was not taken");
+        end
+        @(negedge clk);
+      end
+      core_cycles(STATUS_FIRST_READ + offset % 24);
+      read_core(OFFSET_STATUS, data);
+      check_status_fields(data, 1'b1, $sformatf("%0d cycles after the row", STATUS_FIRST_READ + offset % 24));
+
+      // Last beat, with R row 0 held until both its beats are ready and let go after the read is posted
+      egress_ready_mode = READY_ALWAYS;
+      start = core_cycle;
+      while (egress_index < expect_total - 2) begin
+        if (core_cycle - start > 2000) begin
+          fatal("status: the block did not reach R row 0");
+        end
+        @(negedge clk);
+      end
+      egress_ready_mode = READY_NEVER;
+      while (!m_axis_r_tvalid) begin
+        if (core_cycle - start > 2000) begin
+          fatal("status: R row 0 was not presented");
+        end
+        @(negedge clk);
+      end
+      core_cycles(STATUS_UPPER_WAIT);
+      ahb_post(1'b0, OFFSET_STATUS, '0, HSIZE_WORD, 1'b1, id);
+      core_cycles(offset % 12);
+      egress_ready_mode = READY_ALWAYS;
+      ahb_wait(id);
+      if (ahb_error[id]) begin
+        report_error("status: a STATUS read ended with ERROR");
+      end
+      check_status_fields(ahb_read_data[id], 1'b0, $sformatf("as the last beat was let go %0d cycles after the read", offset % 12));
+      while (egress_index < expect_total) begin
+        if (core_cycle - start > 2000) begin
+          fatal("status: the last beat was not taken");
+        end
+        @(negedge clk);
+      end
+    end
+    core_cycles(200);
+    check_totals(STATUS_OFFSETS * row_beats / 2, STATUS_OFFSETS, 0);
+  endtask
+
   // Registers
   task automatic run_registers();
     logic [31:0] data;
@@ -1993,6 +2084,7 @@ module qra_tb;
       "random_stress": run_random_stress();
       "tile_ports": run_tile_ports();
       "registers": run_registers();
+      "status": run_status();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
