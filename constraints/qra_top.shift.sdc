@@ -63,12 +63,5 @@ set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Clock-domain crossings while shifting
-set core_data_pins [get_pins -of_objects [all_registers -clock clk -cells] -filter "name == D"]
-set fabric_data_pins [get_pins -of_objects [all_registers -clock hclk -cells] -filter "name == D"]
-# The functional crossings between clk and hclk end on D pins, which no scan flop captures while scan_en is
-# high. Their hold checks go, and the shift path of chain 0 from hclk to clk, which runs through the lockup
-# latch into an SI pin, stays timed. Without this, the hclk registers' short tree left the core's D pins
-# 250 to 350 ps of hold to find at FF.
-set_false_path -hold -from [get_clocks hclk] -to $core_data_pins
-# The same holds for the crossings from the core to the fabric.
-set_false_path -hold -from [get_clocks clk] -to $fabric_data_pins
+# No exception: scan_en is low for the capture cycle, and the functional crossings between clk and hclk then
+# capture on one tester edge, so their hold is checked like any path within one clock.

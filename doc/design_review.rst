@@ -18,8 +18,10 @@ review of the gated bank clocks, which saw only the requirements, the
 specification and the change, and worked its cases with the kit's tables and
 small timer runs of its own. Findings 35 to 38 are the release 1.2 work of
 power recovery itself, one for each part of it, and finding 39 was found on
-the first build with gated bank clocks. The fixes below are part of
-the specification.
+the first build with gated bank clocks. Findings 40 and 41 were found on the
+top of release 1.2 with gated bank clocks, by a sweep of STATUS reads and by
+reading the shift mode's constraints. The fixes below are part of the
+specification.
 
 A finding closes when the test or run in its last column exists and passes.
 The status column says which findings have reached that point, and reads
@@ -470,6 +472,34 @@ The status column says which findings have reached that point, and reads
      - sign-off's ``lvs`` and ``routing`` on the next build
      - open: the repair has not yet run in a build (top-signoff-16 fails
        ``lvs`` on this short)
+   * - 40
+     - One frontal of one row, its block held until R row 0's two beats are
+       ready, and a STATUS read swept round the last beat: a read sampled
+       two cycles after the edge that takes beat 31 returns ``0x00000100``,
+       busy clear with one block waiting. A read swept round the frontal's
+       completion returns ``0x00000001``, busy with the frontal counted
+       nowhere. The waiting count was a register loaded from the queued and
+       complete bits, so it moved a cycle after busy and the frontal count.
+     - serious
+     - The waiting count is taken straight from the queued and complete
+       bits, so every field moves at the same edge.
+     - bench test ``status`` (48 reads round each moment)
+     - closed: fails on the old RTL (bench-status-1), passes (bench-4)
+   * - 41
+     - In ``shift`` the capture cycle runs with ``scan_en`` low, so the
+       ``clk`` flops that load from ``hclk`` flops (the host core's
+       synchroniser first stages, ``control_q`` and ``read_data_q``) capture
+       on the same tester edge as their drivers. The shift constraints took
+       the hold checks off every crossing D pin, and ``hclk``'s short tree
+       left those paths 250 to 350 ps short of hold at FF, so a pattern that
+       observes them fails on good parts.
+     - serious
+     - The exceptions are gone from the shift constraints and the hand-off
+       SDC. ``hclk``'s root gets a delay chain that brings its registers to
+       the core registers' mean arrival, and the flow repairs hold across
+       the two clocks with the functional paths.
+     - sign-off's ``slack`` in ``shift`` at SS and FF
+     - open until the top built with the fix passes sign-off
 
 The design review of the plan also checked and found sound the pass counts and
 the order argument for bit exactness, the bank addressing of 16 slots by 8

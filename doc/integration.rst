@@ -482,6 +482,16 @@ latch ``scan_lockup_0``, which takes no shift position. The kit's scan flop
 has only an inverted output, so every flop in a chain inverts. The chain lists
 give each flop's parity against the bit that entered at ``scan_in``.
 
+In the capture cycle the crossings between the clocks capture on the same
+tester edge as their drivers, so ``shift`` times their hold at SS and FF like
+any other path, and so does the hand-off SDC. They end on the host core's
+synchroniser first stages, its ``control_q`` and ``read_data_q`` on ``clk``,
+and on the fabric's flops that load from the core. We give ``hclk``'s root a
+delay chain that brings its 90 registers to the mean arrival of the core's
+registers, so that neither side of a crossing is clocked much earlier than
+the other. The tester must drive ``clk`` and ``hclk`` from one edge, because
+a skew between the ports takes from the hold of one direction.
+
 Physical
 ========
 

@@ -307,7 +307,9 @@ proc arrival {iterm corner} {
 # the tiles' registers
 proc clock_figures {} {
   global tile_pins bank_pins tile_trees
-  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set all_latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set latencies [dict get $all_latencies clk]
+  set fabric_latencies [dict get $all_latencies hclk]
   set figures {}
   foreach corner {slow fast} {
     set groups {}
@@ -328,6 +330,8 @@ proc clock_figures {} {
     lassign [dict get $tile_trees $corner] tree_min tree_max
     set tile_mean [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles] + ($tree_min + $tree_max) / 2}]
     set means [dict map {group values} $groups {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+    set fabric [lmap corners [dict values $fabric_latencies] {expr {[dict get $corners $corner] * 1e12}}]
+    dict set means hclk [expr {[tcl::mathop::+ {*}$fabric] / [llength $fabric]}]
     set tile_first [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles] + $tree_min}]
     set earliest [tcl::mathfunc::min {*}$registers {*}$banks [expr {[tcl::mathfunc::min {*}$tiles] + $tree_min}]]
     set latest [tcl::mathfunc::max {*}$registers {*}$banks [expr {[tcl::mathfunc::max {*}$tiles] + $tree_max}]]
@@ -363,6 +367,17 @@ set group_of_head {}
 dict for {group head} $group_heads {
   dict set group_of_head [$head getName] $group
 }
+
+# Fabric clock root
+# In shift one tester edge clocks both trees, and the capture paths between them are timed for hold. hclk's
+# tree reaches its 90 registers far sooner than clk's reaches the core's, so its root gets a delay chain like
+# any register group, aimed at the same mean arrival.
+set fabric_loads [[[$block findBTerm hclk] getNet] getITerms]
+if {[llength $fabric_loads] != 1 || ![string match BUF* [[[lindex $fabric_loads 0] getInst] getMaster] getName]]} {
+  error "hclk's port should drive one tree root buffer, and drives [llength $fabric_loads] pins"
+}
+dict set group_heads hclk [[lindex $fabric_loads 0] getInst]
+dict set group_delays hclk {}
 
 # Group delay
 # Each group gets the number of delay buffers that brings its mean arrival closest to its target at both
@@ -421,7 +436,8 @@ foreach pass {1 2} {
     set target [expr {[string match banks_* $group] ? "tile_first" : "tile_mean"}]
     set present [llength [dict get $group_delays $group]]
     set best {}
-    for {set count 0} {$count <= 40} {incr count} {
+    set most [expr {$group eq "hclk" ? 100 : 40}]
+    for {set count 0} {$count <= $most} {incr count} {
       set worst 0.0
       foreach corner {slow fast} {
         set gap [expr {[dict get $now $corner $target] - [dict get $now $corner group_means $group] - \
@@ -515,6 +531,13 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format full_cloc
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $top_dir/4_cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $top_dir/4_cts_electrical.rpt
+close [open $top_dir/4_cts_crossing_hold.rpt w]
+foreach {from to} {hclk clk clk hclk} {
+  foreach corner {fast slow} {
+    report_checks -path_delay min -from [get_clocks $from] -to [get_clocks $to] -scenes $corner \
+      -format full_clock_expanded -digits 1 >> $top_dir/4_cts_crossing_hold.rpt
+  }
+}
 write_top_summary $top_dir/4_cts_summary.rpt
 puts [exec cat $top_dir/4_cts_summary.rpt]
 

@@ -75,6 +75,11 @@ proc read_top_constraints {} {
     error "the constraints name an object that does not exist: $line"
   }
   unset_case_analysis [get_ports scan_en]
+  # In shift one tester edge clocks both trees, and the capture paths between clk and hclk are timed for hold.
+  # The functional SDC drops those checks, since the clocks are unrelated there, so they come back here to be
+  # repaired with the rest.
+  unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks hclk]
+  unset_path_exceptions -hold -from [get_clocks hclk] -to [get_clocks clk]
   # The shift mode times scan_en with no delay on its early side. It gets the same hold budget here, so that its
   # tree's hold is repaired with the functional paths. On the old tree a top SE pin missed hold by 5.3 ps at FF.
   set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]

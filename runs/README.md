@@ -147,3 +147,6 @@ area in um2. Records are in the .rst files named in the last column.
 | top-vt-13 | qra_top | e2abf0a | Vt swap (113 cells, 1 undone), reports, GDS | +24.1 (Vt stage's log) | 0 | +4.1 (Vt stage's log) | | | 28,970 | | release_1_2_first_build.rst |
 | top-signoff-16 | qra_top | e2abf0a, first build with gated bank clocks, `--record` in the trial checkout | full `signoff`: FAIL, 26 passed; `routing` and `lvs` fail on one short (clock_root_out to link_direction[390]) and `clocks` on one register's clock slew (106.73 ps at TT, blocks_waiting[4]); power 306.62 mW, banks' Liberty power 23.81 mW, IR 1.52% | +24.1 `signoff` | 0 | +4.9 `signoff` | | 0 (drc) | | 3,842 | release_1_2_first_build.rst |
 | top-cts-17 | qra_top | 0a5d328's tree stage on top-place-15's scan database | clock tree with a middle-trunk group: blocks_waiting[4] alone in middle_0, insertion 561.5 ps, skew 44.2 / 44.7 ps at SS / FF | +9.4 | 0 | +14.4 | | | | | release_1_2_first_build.rst |
+| bench-status-1 | qra_top | 53cc3d5 with the locked testbench's `status` test in the bench list | `signoff --only lock,design,bench`: FAIL, `status` with 8 errors (4 reads of 0x00000100, 4 of 0x00000001), the other 15 pass | | | | | | | | status_and_shift_hold.rst |
+| bench-4 | qra_top | 2fc1341 (waiting count taken straight from the slot bits) | `signoff --only lock,design,bench`: PARTIAL, `bench` 16 of 16 in 391 s, 10.29 cycles per row | | | | | | | | status_and_shift_hold.rst |
+| bench-5 | qra_top | 2fc1341 | `signoff --only lock,design,bench,coverage,mutants`: PARTIAL, 5 passed; bench 16 of 16, coverage 99.7% / 99.2%, mutants 28 of 30 and 18 of 20, survivors 2, 29, 94 and 104 as in bench-2; 44 minutes at 4 threads | | | | | | | | status_and_shift_hold.rst |
