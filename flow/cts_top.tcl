@@ -373,10 +373,11 @@ dict for {group head} $group_heads {
 # tree reaches its 90 registers far sooner than clk's reaches the core's, so its root gets a delay chain like
 # any register group, aimed at the same mean arrival.
 set fabric_loads [[[$block findBTerm hclk] getNet] getITerms]
-if {[llength $fabric_loads] != 1 || ![string match BUF* [[[lindex $fabric_loads 0] getInst] getMaster] getName]]} {
+set fabric_root [[lindex $fabric_loads 0] getInst]
+if {[llength $fabric_loads] != 1 || ![string match BUF* [[$fabric_root getMaster] getName]]} {
   error "hclk's port should drive one tree root buffer, and drives [llength $fabric_loads] pins"
 }
-dict set group_heads hclk [[lindex $fabric_loads 0] getInst]
+dict set group_heads hclk $fabric_root
 dict set group_delays hclk {}
 
 # Group delay
@@ -386,7 +387,9 @@ proc add_delay {group} {
   global block db group_heads group_delays dbu
   set head [dict get $group_heads $group]
   set count [llength [dict get $group_delays $group]]
-  set inst [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] clock_${group}_delay_$count]
+  # hclk's long chain is built of the trunks' flavour, so that it tracks them from SS to FF.
+  set master [expr {$group eq "hclk" ? "BUFx2_ASAP7_75t_SL" : "BUFx2_ASAP7_75t_L"}]
+  set inst [odb::dbInst_create $block [$db findMaster $master] clock_${group}_delay_$count]
   lassign [$head getLocation] x y
   $inst setLocation $x [expr {$y + ($count + 1) * round(0.27 * $dbu)}]
   $inst setPlacementStatus PLACED
