@@ -39,3 +39,49 @@ bits (2fc1341). With that, every bench test passes (bench-4)::
      - 2fc1341
      - PASS
      - 15 of 15 pass
+
+Hold in the capture cycle
+=========================
+
+The shift constraints used to take the hold check off every crossing D pin
+between ``clk`` and ``hclk``. With ``scan_en`` low in the capture cycle those
+pins capture on the same tester edge as their drivers, so the exceptions are
+gone (442b777). The flow takes the functional SDC's hold false paths between
+the clocks back off, so that its repairs treat these paths like the rest, and
+the tree stage gives ``hclk``'s root a delay chain aimed at the tiles' mean
+register arrival, which every top register group is balanced to.
+
+The tile was built again from 53cc3d5 (its RTL, scripts and constraints are
+those of 58106dc), each view in a session of its own, and the top placed on it
+(top-place-16, -34.4 ps before the tree, against -19.6 ps in top-place-15).
+The first tree run stopped on a bracket in the new root test (top-cts-18).
+The chain first took the LVT delay buffers of the register groups
+(top-cts-19). LVT slows far more from FF to SS than the SLVT trunks, so no
+count fitted both corners. A chain of ``BUFx2_ASAP7_75t_SL`` (a63d8b9,
+top-cts-20) fits them better:
+
+.. list-table:: ``hclk`` registers' mean arrival against the tiles' mean, and crossing hold after repair, in ps
+   :header-rows: 1
+
+   * - Run
+     - Chain
+     - SS
+     - FF
+     - Hold hclk to clk, FF / SS
+     - Hold clk to hclk, FF / SS
+   * - top-cts-19
+     - 28 LVT
+     - +35.6
+     - -60.4
+     - +17.0 / +213.7
+     - +68.8 / +16.1
+   * - top-cts-20
+     - 34 SLVT
+     - +39.5
+     - -33.5
+     - +15.6 / +167.5
+     - +42.8 / +18.2
+
+The worst hold path from ``hclk`` at FF now ends on ``pause_admission``, fed
+from ``u_host.request_data[0]``. The stage ends with setup at +11.5 ps, hold
+at +14.5 ps and 1,965 hold buffers (3.80% of the area).
