@@ -41,6 +41,13 @@ The changes so far:
 * The row-load enables of the ingress get a planned buffer level at
   placement, the ECO routes its balanced clock nets before its repairs, and
   the ECO clears the tracks of the hops it lays straight.
+* STATUS returns one state in every cycle: its count of blocks waiting now
+  moves at the same edge as busy and the frontal count (design review,
+  finding 40, bench-status-1 and bench-4).
+* In ``shift`` the capture paths between ``clk`` and ``hclk`` keep their
+  hold check, in the sign-off and hand-off constraints alike, and ``hclk``'s
+  root gets a delay chain up to the core registers' mean arrival (design
+  review, finding 41). The tile is unchanged.
 
 A first build of the top with these changes, on release 1.1's tile, is
 recorded in `First build with gated bank clocks

@@ -1,18 +1,18 @@
 name,figure,value
 qra_tile,bench_row_cycles,10.29
 qra_tile,bench_tiles,16
-qra_tile,cell_area_um2,4307.09
+qra_tile,cell_area_um2,4308.39
 qra_tile,core_area_um2,7215.73
 qra_tile,die_area_um2,7590.96
 qra_tile,excepted_endpoints,0
 qra_tile,exceptions,0
-qra_tile,hold_slack_ns,0.006054
+qra_tile,hold_slack_ns,0.006961
 qra_tile,period_ns,0.9375
-qra_tile,power_mw,2.33028
-qra_tile,setup_slack_ns,0.017586
+qra_tile,power_mw,13.9041
+qra_tile,setup_slack_ns,0.024013
 qra_tile,synth_cells,25237
 qra_tile,timed_endpoints,26694
-qra_tile,wire_length_um,153229
+qra_tile,wire_length_um,153260
 qra_top,bench_row_cycles,10.29
 qra_top,bench_tiles,16
 qra_top,cell_area_um2,3800.25

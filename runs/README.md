@@ -150,8 +150,12 @@ area in um2. Records are in the .rst files named in the last column.
 | bench-status-1 | qra_top | 53cc3d5 with the locked testbench's `status` test in the bench list | `signoff --only lock,design,bench`: FAIL, `status` with 8 errors (4 reads of 0x00000100, 4 of 0x00000001), the other 15 pass | | | | | | | | status_and_shift_hold.rst |
 | bench-4 | qra_top | 2fc1341 (waiting count taken straight from the slot bits) | `signoff --only lock,design,bench`: PARTIAL, `bench` 16 of 16 in 391 s, 10.29 cycles per row | | | | | | | | status_and_shift_hold.rst |
 | bench-5 | qra_top | 2fc1341 | `signoff --only lock,design,bench,coverage,mutants`: PARTIAL, 5 passed; bench 16 of 16, coverage 99.7% / 99.2%, mutants 28 of 30 and 18 of 20, survivors 2, 29, 94 and 104 as in bench-2; 44 minutes at 4 threads | | | | | | | | status_and_shift_hold.rst |
-| tile-build-20 | qra_tile | 53cc3d5 (tile unchanged since 58106dc) | routed tile, GDS and three views, each view in a session of its own | | | | | | | | status_and_shift_hold.rst |
-| top-place-16 | qra_top | 442b777 on tile-build-20 | placement | -34.4 | -193 | | | | | | status_and_shift_hold.rst |
+| tile-signoff-20 | qra_tile | 53cc3d5 (tile RTL, scripts and constraints of 58106dc), rebuilt with each view in a session of its own, `--record` | full `signoff`: PASS, 27 checks; power 13.904 mW at tile 15, IR 0.334% | +24.0 `signoff` | 0 | +7.0 `signoff` | | 0 | 25,237 at synthesis | 4,308 | status_and_shift_hold.rst |
+| top-place-16 | qra_top | 442b777 on tile-signoff-20's tile | placement | -34.4 | -193 | | | | | | status_and_shift_hold.rst |
 | top-cts-18 | qra_top | 442b777 | clock tree: stopped on a bracket in the hclk root test | | | | | | | | status_and_shift_hold.rst |
 | top-cts-19 | qra_top | 442b777 with the bracket mended | clock tree: hclk chain of 28 LVT buffers, hclk registers +35.6 / -60.4 ps from the tiles' mean at SS / FF; crossing hold +17.0 ps (hclk to clk) and +16.1 ps (clk to hclk, SS) | +11.7 | 0 | +14.5 | | | 28,466 | 3,768 | status_and_shift_hold.rst |
 | top-cts-20 | qra_top | a63d8b9 | clock tree: hclk chain of 34 SLVT buffers, +39.5 / -33.5 ps; crossing hold +15.6 / +42.8 ps at FF, +167.5 / +18.2 ps at SS; 1,965 hold buffers | +11.5 | 0 | +14.5 | | | 28,456 | 3,767 | status_and_shift_hold.rst |
+| top-groute-6 | qra_top | a63d8b9 | global route, two rounds of repair: 2,571 hold buffers (4.89%), worst setup endpoint g_tile[8].u_tile/rst_n; 28.5 min | -66.1 | -538 | +5.0 | 0 | | 29,159 | 3,838 | status_and_shift_hold.rst |
+| mutant-proofs-4 | qra_top | 81ccdef (RTL of 2fc1341) | `make -j 2 mutant-proofs`: 14 of 14 proved, survivors 2, 28 (the bench's 29), 94 and 104 and the five bank clock-keeping mutants | | | | | | | | mutant_proofs.rst |
+| own-checks-14 | qra_tile | tile of tile-signoff-20 | `make scan-shift-tile scan-paths-tile scan-paths-selftest`: PASS, 8 of 8 chains shift (4,173 flops), scan paths PASS, self-test 10 of 10 mutants fail | | | | | | | | status_and_shift_hold.rst |
+| top-route-14 | qra_top | a63d8b9 | detailed route, extracted: 0 violations after the router's passes, hold -19.9 ps at SS; 45.5 min, 20.1 GB | +5.9 | 0 | -3.9 | | 0 router markers | 29,159 | 3,838 | status_and_shift_hold.rst |
