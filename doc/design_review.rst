@@ -470,8 +470,9 @@ The status column says which findings have reached that point, and reads
        stops if one remains. The Vt stage stops on any such net. On the
        first build's database the search names exactly ``clock_root_out``.
      - sign-off's ``lvs`` and ``routing`` on the next build
-     - open: the repair has not yet run in a build (top-signoff-16 fails
-       ``lvs`` on this short)
+     - open: on the build of a63d8b9 the reroute brings ``clock_root_out``
+       back onto the same track in both rounds, and the ECO stops
+       (top-eco-14)
    * - 40
      - One frontal of one row, its block held until R row 0's two beats are
        ready, and a STATUS read swept round the last beat: a read sampled
@@ -499,7 +500,8 @@ The status column says which findings have reached that point, and reads
        the core registers' mean arrival, and the flow repairs hold across
        the two clocks with the functional paths.
      - sign-off's ``slack`` in ``shift`` at SS and FF
-     - open until the top built with the fix passes sign-off
+     - open: the top built with the fix has not reached sign-off
+       (top-eco-14)
 
 The design review of the plan also checked and found sound the pass counts and
 the order argument for bit exactness, the bank addressing of 16 slots by 8

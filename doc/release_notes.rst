@@ -54,6 +54,12 @@ recorded in `First build with gated bank clocks
 <../runs/release_1_2_first_build.rst>`__. It is a trial, not a release
 build.
 
+A build of a63d8b9 with the STATUS mend and the capture-cycle hold, on a tile
+rebuilt from the same inputs as before (tile-signoff-20, SIGNOFF PASS), is
+recorded in `STATUS in step, and hold in the capture cycle
+<../runs/status_and_shift_hold.rst>`__. Its top stopped in the ECO, on the
+short of design review finding 39, and has not reached sign-off.
+
 Release 1.1
 ===========
 

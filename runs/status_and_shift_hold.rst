@@ -85,3 +85,41 @@ top-cts-20) fits them better:
 The worst hold path from ``hclk`` at FF now ends on ``pause_admission``, fed
 from ``u_host.request_data[0]``. The stage ends with setup at +11.5 ps, hold
 at +14.5 ps and 1,965 hold buffers (3.80% of the area).
+
+Route and ECO
+=============
+
+Global route has no overflow and reads -66.1 ps of setup after its two
+rounds of repair (top-groute-6). The detailed route ends with no router
+marker, at +5.9 ps of setup and -3.9 ps of hold at FF (top-route-14). Its
+hold at SS reads -19.9 ps on the crossing into ``ahb_hrdata`` from the core,
+because ``hclk``'s registers sit about 40 ps after the tiles' mean there. The
+ECO's balanced clock nets take that to +8.1 ps of setup, +3.8 ps of hold at
+FF and -3.5 ps at SS. The hold repair then adds 8 buffers, the worst endpoint
+being ``ahb_hrdata[27]``. The stage's report after the repairs, with the
+edited nets on estimates and before the final route, reads +8.1 ps of setup,
+-2.2 ps of hold at FF (two endpoints, -4.4 ps in all) and +5.5 ps at SS.
+
+The ECO then stopped (top-eco-14, 164 minutes, 26.1 GB)::
+
+    straight crossings: 17 laid straight link_direction\[390\] link_row_data\[5019\] ...
+    straight crossings: 1 nets on the tracks of hops laid straight, routed again: clock_root_out
+    ...
+    Error: eco_top.tcl, 661 nets still on the tracks of hops laid straight: clock_root_out
+
+This is the trial build's short of design review finding 39, met this time
+before sign-off. Each round of the track clearing takes ``clock_root_out``'s
+wire away and routes the design again. The router then bends the same 17
+hops once more, and ``clock_root_out`` goes back onto the track of
+``link_direction[390]``, where the next straight wire meets it. The clearing
+does not converge. The track must stay closed to other nets while
+``clock_root_out`` is routed again, for example by an obstruction over the
+straight hop's track that is taken away before the hop is laid. That change
+has not been made. Each of the three detailed routes after the repairs took
+about 30 minutes, so the stage ran 164 minutes against 79 in the trial build.
+
+What did not run: the Vt stage, the top's reports, its GDS, the top's
+sign-off and the checks across both levels (clock tree, flat timing, view
+check, hand-off SDC check, scan shift of the top). The stage writes no
+database when it stops this way, so the next run starts again from the
+route stage's database.

@@ -20,31 +20,32 @@ both. What each release changed, its runs and its second build are given in the
 
 The present layout is that of commit a63d8b9: the tile of tile-signoff-20 (its RTL, scripts and
 constraints unchanged since 58106dc) and a top with the gated bank clocks, the STATUS mend and the hold
-of the capture cycle in `shift`. Its top is still in the flow, so its top rows below are open, and the
-release 1.1 column gives the last signed-off figures. `signoff` runs are the sign-off command's own
+of the capture cycle in `shift`. Its top is routed, but its ECO stopped on a net left on a straight hop's
+track (top-eco-14), so the top has no final database and its rows below are the flow's figures or open.
+The release 1.1 column gives the last signed-off figures. `signoff` runs are the sign-off command's own
 report. The others are the project's checks, and the run table ([Runs](runs/README.md)) names the record
 of each.
 
 | Target | Limit | Layout of a63d8b9 | Release 1.1 (4ac05b7) |
 |---|---|---|---|
-| Sign-off, top | SIGNOFF PASS | not yet run | PASS, 29 checks, release bars PASS (top-signoff-14, -15) |
+| Sign-off, top | SIGNOFF PASS | not run: the ECO stopped (top-eco-14) | PASS, 29 checks, release bars PASS (top-signoff-14, -15) |
 | Sign-off, tile | SIGNOFF PASS | PASS, 27 checks (tile-signoff-20) | PASS, 27 checks, release bars PASS (tile-signoff-15, -16) |
-| Setup slack at SS and hold slack at FF, 5% OCV | not negative | tile +24.0 / +7.0 ps (tile-signoff-20); top not yet signed off | top +16.9 / +8.1 ps, tile +17.6 / +6.1 ps |
-| Hold in `shift` on the capture paths between `clk` and `hclk`, SS and FF | not negative | tree stage +15.6 ps (FF) and +18.2 ps (SS), flow's figures (top-cts-20) | not checked: the paths carried a hold exception |
-| Top slew | at most 320 ps | not yet signed off | 303.0 ps at SS, 313.0 ps at FF (top-signoff-14) |
-| DRC and LVS | clean | tile PASS (tile-signoff-20); top not yet signed off | PASS at both levels |
-| Static IR drop, top and tile | 2.0% and 1.0% of the 3% | tile 0.334% at tile 15's power (tile-signoff-20); top not yet signed off | top 1.31%, tile 0.18%, every tile at tile 0's power |
+| Setup slack at SS and hold slack at FF, 5% OCV | not negative | tile +24.0 / +7.0 ps (tile-signoff-20); top not run (no final database) | top +16.9 / +8.1 ps, tile +17.6 / +6.1 ps |
+| Hold in `shift` on the capture paths between `clk` and `hclk`, SS and FF | not negative | flow's figures: +15.6 ps (FF) and +18.2 ps (SS) after the tree (top-cts-20), -19.9 ps at SS after the route (top-route-14), mended by the ECO's hold repair before it stopped (top-eco-14) | not checked: the paths carried a hold exception |
+| Top slew | at most 320 ps | not run (no final database) | 303.0 ps at SS, 313.0 ps at FF (top-signoff-14) |
+| DRC and LVS | clean | tile PASS (tile-signoff-20); top not run (no final database) | PASS at both levels |
+| Static IR drop, top and tile | 2.0% and 1.0% of the 3% | tile 0.334% at tile 15's power (tile-signoff-20); top not run (no final database) | top 1.31%, tile 0.18%, every tile at tile 0's power |
 | Tile power, bench workload, TT, tile 15 | | 13.904 mW (tile-signoff-20) | 13.917 mW (tile-signoff-18) |
 | Throughput on the bench workload | 0.75 cycles per row and tile (12 at 16 tiles) | 0.643 (10.29 cycles per row, bench-5) | 0.643 |
-| Clock insertion delay at SS, skew at SS / TT / FF, across levels, rising edge | 595 ps, 100 ps | not yet run | 551.0 ps, 54.6 / 52.4 / 54.1 ps (own-checks-13) |
-| Flat timing of hops, inside the tiles and of the whole design, setup SS / hold FF | not negative | not yet run | +204.6 / +64.0, +66.9 / +7.0, +5.4 / +6.9 ps (own-checks-13) |
-| Tile views against flat timing, hold | never better than flat | not yet run | PASS (view-check-2) |
-| Hand-off SDCs against the project's | within 1 ps | not yet run | 8 of 8 within 0.002 ps (handoff-sdc-2) |
+| Clock insertion delay at SS, skew at SS / TT / FF, across levels, rising edge | 595 ps, 100 ps | not run (no final database) | 551.0 ps, 54.6 / 52.4 / 54.1 ps (own-checks-13) |
+| Flat timing of hops, inside the tiles and of the whole design, setup SS / hold FF | not negative | not run (no final database) | +204.6 / +64.0, +66.9 / +7.0, +5.4 / +6.9 ps (own-checks-13) |
+| Tile views against flat timing, hold | never better than flat | not run (no final database) | PASS (view-check-2) |
+| Hand-off SDCs against the project's | within 1 ps | not run (no final database) | 8 of 8 within 0.002 ps (handoff-sdc-2) |
 | Top outline, channels between tiles | about 2.7:1, at most 10 um | unchanged floorplan | 750.16 x 277.29 um (2.705:1), channels 9.96 um (top-place-7) |
 | Tile outline, placed utilisation | 1.25 times taller than wide, 54% | unchanged floorplan | 77.88 x 97.47 um (1.2515), 55.3% |
 | Hold-buffer area | under 8% | top 4.89% at global route (top-groute-6) | top 4.55%, tile 4.98% (own-checks-13) |
 | SLVT share of cells | at most 28% | top 11.5% at global route (top-groute-6) | top 14.99%, tile 16.04% (own-checks-13) |
-| Scan chains, top and tile | 6 and 8, of at most 700 flops | tile 8 of 8 shift (4,173 flops, own-checks-14); top not yet run | top 6 of 6, tile 8 of 8 (own-checks-13) |
+| Scan chains, top and tile | 6 and 8, of at most 700 flops | tile 8 of 8 shift (4,173 flops, own-checks-14); top not run (no final database) | top 6 of 6, tile 8 of 8 (own-checks-13) |
 | Control outputs known after reset | never X | PASS, 984 samples (CI at 81ccdef) | PASS, 984 samples |
 | Line and branch coverage | at least 90% | 99.7% and 99.2% (bench-5) | 99.7% and 99.2% |
 | Mutants caught, all and control | 85% of 30, 70% of 20 | top 28 of 30 and 18 of 20 (bench-5), tile 30 of 30 and 20 of 20 (tile-signoff-20) | the same |
@@ -75,16 +76,22 @@ Open:
 - Hold of the capture cycle in `shift` (design review, finding 41). The shift constraints and the
   hand-off SDC no longer drop hold on the crossings between `clk` and `hclk`, `hclk`'s root has a delay
   chain up to the core registers' mean arrival, and the flow repairs those paths. The top built with this
-  (a63d8b9) is in its flow and not yet signed off, so the figures above are the flow's.
+  (a63d8b9) has not reached sign-off, so the figures above are the flow's. The chain lands about 40 ps
+  after the tiles' mean at SS and 33 ps before it at FF, and hold buffers take up the rest.
 - Release 1.2's power target (specification, section Power target of release 1.2) is open and its work is
   paused. The gated bank clocks are in this layout. On the trial build of e2abf0a they brought the top to
   306.62 mW at sign-off, 18.8% below the 377.4 mW baseline, with the banks' Liberty power at 23.8 mW, 25%
   of release 1.1's (top-signoff-16). The gate of the tile's row register is not in the design, and
   release 1.1's databases have not been measured again at the top by the flat power run.
-- The ECO clears the track of each hop that it lays straight and routes the other net again, the repair
-  of the short that failed the trial build's routing and LVS (design review, finding 39). This layout is
-  the first build in which it runs.
-- The ECO's early route of its balanced clock nets took the stage from 33 to 79 minutes.
+- The ECO stops on the short that failed the trial build's routing and LVS (design review, finding 39).
+  It clears the track of each hop that it lays straight and routes the other net again, but on this
+  layout every round of routing bends the same 17 hops, and `clock_root_out` goes back onto the track of
+  `link_direction[390]`. After two rounds the stage stops, and it writes no database (top-eco-14,
+  runs/status_and_shift_hold.rst). The track must stay closed to other nets while that net is routed
+  again. Until then no top of this layout reaches the Vt stage, its GDS or sign-off, and the checks
+  across both levels have not been run on it.
+- The ECO's early route of its balanced clock nets took the stage from 33 to 79 minutes, and each round
+  of the track clearing adds about 30 minutes (164 minutes on top-eco-14).
 - The tile tree's mean insertion delay is 188 ps at SS, 8 ps over its 180 ps share of the 595 ps target.
   The target across both levels was met in release 1.1 (551.0 ps).
 - Read with the tile's early views beside its late ones, release 1.1's top had 4.917 ps of hold at FF,

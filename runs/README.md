@@ -159,3 +159,4 @@ area in um2. Records are in the .rst files named in the last column.
 | mutant-proofs-4 | qra_top | 81ccdef (RTL of 2fc1341) | `make -j 2 mutant-proofs`: 14 of 14 proved, survivors 2, 28 (the bench's 29), 94 and 104 and the five bank clock-keeping mutants | | | | | | | | mutant_proofs.rst |
 | own-checks-14 | qra_tile | tile of tile-signoff-20 | `make scan-shift-tile scan-paths-tile scan-paths-selftest`: PASS, 8 of 8 chains shift (4,173 flops), scan paths PASS, self-test 10 of 10 mutants fail | | | | | | | | status_and_shift_hold.rst |
 | top-route-14 | qra_top | a63d8b9 | detailed route, extracted: 0 violations after the router's passes, hold -19.9 ps at SS; 45.5 min, 20.1 GB | +5.9 | 0 | -3.9 | | 0 router markers | 29,159 | 3,838 | status_and_shift_hold.rst |
+| top-eco-14 | qra_top | a63d8b9 | ECO: repairs +8.1 ps setup, 8 hold buffers (worst `ahb_hrdata[27]`), then stopped after two rounds of clearing the hops' tracks, with `clock_root_out` still on the track of `link_direction[390]`; 164 min, 26.1 GB, no database written | +8.1 (repairs) | 0 | -2.2 (repairs, on estimates) | | | 29,174 | 3,843 | status_and_shift_hold.rst |
