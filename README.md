@@ -113,7 +113,7 @@ The project needs `signoff`, the sign-off command (version 1.6d), Yosys with rea
 
     make test
 
-CI runs it through `.ci/run`, with its steps side by side (`make -j 4`), in about 13 minutes on a clean
+CI runs it through `.ci/run`, with its steps side by side (`make -j 4`), in about 15 to 19 minutes on a clean
 clone. It checks the bench cases against the model, runs the model's self-test, the four-state run, and
 the testbench with coverage and mutants through `signoff`, takes the tile through placement with
 `signoff --early` and its floorplan check, and runs `signoff --early` on the synthesised top.
