@@ -71,12 +71,18 @@ $(TOP_DIR)/5_3_route.odb: flow/route_top.tcl $(TOP_SETUP) constraints/qra_top.fu
 	$(call top_stage,$(TOP_OPENROAD) flow/route_top.tcl,5_route)
 
 # The ECO's repairs end on a database with guides and the list of hops held straight, which its route reads.
-# The route also writes the SPEF that the Vt swap reads.
+# The finishing stage also writes the SPEF that the Vt swap reads.
 $(TOP_DIR)/6_eco_guided.odb $(TOP_DIR)/6_eco_held_hops.txt &: flow/eco_top.tcl $(TOP_SETUP) constraints/qra_top.func.sdc $(TOP_DIR)/5_3_route.odb
 	$(call top_stage,$(TOP_OPENROAD) flow/eco_top.tcl,6_eco)
 
-$(TOP_DIR)/6_eco.odb: flow/eco_route_top.tcl $(TOP_SETUP) constraints/qra_top.func.sdc $(TOP_DIR)/6_eco_guided.odb $(TOP_DIR)/6_eco_held_hops.txt
+# The route ends on a database with the router's wires and its marker report; the finishing stage reads both in
+# a session of its own, clears the markers and writes the ECO's database.
+TOP_ECO_SESSION := flow/eco_session_top.tcl $(TOP_SETUP) constraints/qra_top.func.sdc $(TOP_DIR)/6_eco_held_hops.txt
+$(TOP_DIR)/6_eco_routed.odb $(TOP_DIR)/6_eco_route_drc.rpt &: flow/eco_route_top.tcl $(TOP_ECO_SESSION) $(TOP_DIR)/6_eco_guided.odb
 	$(call top_stage,$(TOP_OPENROAD) flow/eco_route_top.tcl,6_eco_route)
+
+$(TOP_DIR)/6_eco.odb: flow/eco_finish_top.tcl $(TOP_ECO_SESSION) $(TOP_DIR)/6_eco_routed.odb $(TOP_DIR)/6_eco_route_drc.rpt
+	$(call top_stage,$(TOP_OPENROAD) flow/eco_finish_top.tcl,6_eco_finish)
 
 # The Vt swap writes the final database with final.def, final.v and final.spef.
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef &: flow/vt_top.tcl $(TOP_SETUP) constraints/qra_top.func.sdc $(TOP_DIR)/6_eco.odb
