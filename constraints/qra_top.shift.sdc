@@ -30,7 +30,7 @@ set fabric_clock [at_mean_arrival hclk]
 
 # Core-side ports
 set core_inputs [get_ports {s_axis_row_tdata[*] s_axis_row_tvalid s_axis_row_tlast s_axis_row_tuser[*] m_axis_r_tready
-  scan_in[*] scan_tile_in[*]}]
+  scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_tile_in[*]}]
 set core_outputs [get_ports {s_axis_row_tready m_axis_r_tdata[*] m_axis_r_tvalid m_axis_r_tlast m_axis_r_tuser[*]
   scan_out[*] scan_tile_out[*]}]
 set_input_delay {*}$core_clock -max 2000 $core_inputs
@@ -53,6 +53,10 @@ set_input_delay {*}$fabric_clock -max 2000 $ahb_inputs
 set_input_delay {*}$fabric_clock -min 0 $ahb_inputs
 set_output_delay {*}$fabric_clock -max 2000 $ahb_outputs
 set_output_delay {*}$fabric_clock -min 0 $ahb_outputs
+
+# Chain 0 starts with the fabric registers, so scan_in[0] is timed on hclk.
+set_input_delay {*}$fabric_clock -max 2000 [get_ports {scan_in[0]}]
+set_input_delay {*}$fabric_clock -min 0 [get_ports {scan_in[0]}]
 
 # Asynchronous core reset
 # rst_n starts at clk with no delay only so that the timer counts its bound as a constraint.
