@@ -15,18 +15,18 @@ qra_tile,timed_endpoints,26694
 qra_tile,wire_length_um,153260
 qra_top,bench_row_cycles,10.29
 qra_top,bench_tiles,16
-qra_top,cell_area_um2,3800.25
+qra_top,cell_area_um2,3842.49
 qra_top,core_area_um2,206592
 qra_top,die_area_um2,208011
-qra_top,excepted_endpoints,758
-qra_top,exceptions,15
-qra_top,hold_slack_ns,0.008111
+qra_top,excepted_endpoints,686
+qra_top,exceptions,13
+qra_top,hold_slack_ns,0.003278
 qra_top,max_delays_ns,2.9375
 qra_top,multicycles,3
 qra_top,period_ns,0.9375
-qra_top,power_mw,191.981
+qra_top,power_mw,306.275
 qra_top,row_cycles_per_tile,0.643125
-qra_top,setup_slack_ns,0.016904
-qra_top,synth_cells,22448
-qra_top,timed_endpoints,44974
-qra_top,wire_length_um,660360
+qra_top,setup_slack_ns,0.021788
+qra_top,synth_cells,22246
+qra_top,timed_endpoints,45013
+qra_top,wire_length_um,658873
