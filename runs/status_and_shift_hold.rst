@@ -249,8 +249,8 @@ registers, banks and tile registers. These are the flow's figures on a
 database that a trial script made, not the flow's own run, so they stand for
 the step, not for the layout. In the flow the step runs in the route's own
 session, on the router's wires as it left them. That run (top-eco-route-7,
-from top-eco-16's repairs) was still in its route when this record was
-written.
+from top-eco-16's repairs) had not ended when the machine was stopped, and
+has no result.
 
 .. figure:: pictures/qra_top_47bede6_eco_route.png
 
