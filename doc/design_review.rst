@@ -470,15 +470,12 @@ The status column says which findings have reached that point, and reads
        stops if one remains. The Vt stage stops on any such net. On the
        first build's database the search names exactly ``clock_root_out``.
      - sign-off's ``lvs`` and ``routing`` on the next build
-     - open: on the build of a63d8b9 the reroute brought
-       ``clock_root_out`` back onto the same track in both rounds, and the
-       ECO stopped (top-eco-14). The ECO now holds the bent hops straight
-       as special nets while the router runs (47bede6); on the build of
-       47bede6 ``clock_root_out`` was routed round the held hop
-       (top-eco-16), but the ECO's route stopped on three other markers
-       (top-eco-route-5). The step that routes their nets again
-       (2878ef3) cleared them in a trial (top-eco-route-6); sign-off has
-       not run
+     - closed: the ECO holds the bent hops straight as special nets while
+       the router runs (47bede6), and ``clock_root_out`` was routed round
+       the held hop (top-eco-16). The route's leftover markers are cleared
+       in a session of its own (7cdb4da, top-eco-finish-1). Sign-off's
+       ``lvs`` and ``routing`` pass on the build of 0567a0b
+       (top-signoff-18)
    * - 40
      - One frontal of one row, its block held until R row 0's two beats are
        ready, and a STATUS read swept round the last beat: a read sampled
@@ -504,10 +501,13 @@ The status column says which findings have reached that point, and reads
      - The exceptions are gone from the shift constraints and the hand-off
        SDC. ``hclk``'s root gets a delay chain that brings its registers to
        the core registers' mean arrival, and the flow repairs hold across
-       the two clocks with the functional paths.
+       the two clocks with the functional paths. With that chain,
+       ``scan_in[0]``, which feeds the first flop of top chain 0 on
+       ``hclk``, is timed on ``hclk`` in the shift constraints too, as in
+       the functional ones (0567a0b).
      - sign-off's ``slack`` in ``shift`` at SS and FF
-     - open: the top built with the fix has not reached sign-off
-       (top-eco-14, top-eco-route-5)
+     - closed: +3.3 ps of hold in ``shift`` at SS and +7.3 ps at FF
+       (top-signoff-18)
 
 The design review of the plan also checked and found sound the pass counts and
 the order argument for bit exactness, the bank addressing of 16 slots by 8

@@ -41,14 +41,16 @@ The changes so far:
 * The row-load enables of the ingress get a planned buffer level at
   placement, the ECO routes its balanced clock nets before its repairs, and
   the ECO holds each hop that a route bent straight, as a special net with
-  the nets on its track routed round it, through every route of the stage.
+  the nets on its track routed round it, through every route of the stage,
+  and clears the route's leftover markers in a session of its own.
 * STATUS returns one state in every cycle: its count of blocks waiting now
   moves at the same edge as busy and the frontal count (design review,
   finding 40, bench-status-1 and bench-4).
 * In ``shift`` the capture paths between ``clk`` and ``hclk`` keep their
   hold check, in the sign-off and hand-off constraints alike, and ``hclk``'s
   root gets a delay chain up to the core registers' mean arrival (design
-  review, finding 41). The tile is unchanged.
+  review, finding 41). ``scan_in[0]`` is timed on ``hclk`` in ``shift`` as in
+  ``func``. The tile is unchanged.
 
 A first build of the top with these changes, on release 1.1's tile, is
 recorded in `First build with gated bank clocks
@@ -62,8 +64,13 @@ recorded in `STATUS in step, and hold in the capture cycle
 short of design review finding 39, and has not reached sign-off. The build
 of 47bede6, with the hops held straight, is recorded there too: the short
 no longer forms, but the ECO's route stopped on three router markers. The
-step that routes the nets of such markers again (2878ef3) cleared them in a
-trial, and that top has not reached sign-off either.
+build of 0567a0b, whose ECO clears such markers in a session of its own and
+whose shift constraints time ``scan_in[0]`` on ``hclk``, passes sign-off at
+both levels (top-signoff-18, 29 checks, and tile-signoff-21), with +21.8 ps
+of setup at SS and +3.3 ps of hold in ``shift`` at SS, and the project's
+checks across both levels pass on it (own-checks-15). Its power, 306.3 mW on
+the bench workload, is 18.8% below release 1.1's 377.4 mW counted the same way, short of the
+release's target, so release 1.2 is not complete.
 
 Release 1.1
 ===========

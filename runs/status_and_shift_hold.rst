@@ -262,3 +262,173 @@ What did not run on the build of 47bede6: the top's Vt stage, its reports,
 its GDS, the top's sign-off, the checks across both levels (clock tree, flat
 timing, view check, hand-off SDC check, scan shift of the top) and the
 hand-off.
+
+The ECO's finishing stage and the shift port of chain 0
+========================================================
+
+The build folder of 47bede6 survived into the next session, so the top
+went on from top-eco-16's repairs. The stages before it were kept: no file
+that they read had changed in content, but for 2878ef3's move of one
+procedure out of the repair stage's script, which does not change what the
+stage does.
+
+* top-eco-route-8, the ECO route of 2878ef3 run again from the repairs'
+  database: its passes left 9,704, 1,319, 922, 11, 4, 3 and 3 violations,
+  as top-eco-route-5's did, on the same three M3 spacing markers to
+  ``VSS``. The step then took the wires of the three marked nets away and
+  routed again in the same session: after 40 minutes the router ended
+  where it began, with the same three markers on the same nets. Its second
+  round began the same way and was stopped. The likely reason, not
+  examined further: in the route's own session the router works only round
+  the nets it was given, beside neighbours it has already placed, and finds
+  the same answer, while read back in a new session its first pass sweeps
+  the whole design (top-eco-route-6).
+* 7cdb4da splits the ECO route: the route stage writes its database with
+  the router's wires and its marker report (``6_eco_routed.odb``,
+  ``6_eco_route_drc.rpt``), and a finishing stage reads both in a new
+  session, clears the markers as the trial did, checks the straight hops,
+  fills, and writes ``6_eco.odb`` with its reports. The route stage's
+  steps are those of top-eco-route-5 and top-eco-route-8, so top-eco-route-5's
+  database, written at the same point, stands in the build as
+  ``6_eco_routed.odb``. The route stage of 7cdb4da itself has not run.
+* top-eco-finish-1, the finishing stage of 7cdb4da on that database (45.0
+  minutes, 20.5 GB): the router's passes left 64, 61, 60, 2, 2 and 0
+  violations (64, 60, 60, 2, 2 and 0 in the trial), no hop was bent, the
+  scan chains were as listed, and no pin was over its slew or capacitance
+  limit::
+
+      eco route: 3 router markers, 3 signal nets routed again: net10656 _19344_ _11311_
+      [INFO DRT-0199]   Number of violations = 0.
+      straight crossings: 17 hops held straight through the stage's routes
+      setup_wns_slow_ps              11.7
+      hold_wns_fast_ps                8.0
+      hold_wns_slow_ps                3.3
+
+* top-vt-14, the Vt stage (4.2 minutes, 7.0 GB): 9 cells to SLVT, none
+  undone for hold; +21.8 ps of setup at SS, +7.3 ps of hold at FF, +3.3
+  ps at SS. The GDS followed.
+
+The six mode and corner reports of ``make top-report`` on that database
+had one failing endpoint: -2.9 ps of hold in ``shift`` at SS, from
+``scan_in[0]`` to the SI pin of ``ahb_hrdata[3]``, the first flop of top
+chain 0, which ``hclk`` clocks::
+
+    0.0  472.7 v input external delay
+         584.6 v wire13509/Y (BUFx6f_ASAP7_75t_L)
+         613.3 v ahb_hrdata[3]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+         602.1 ^ ahb_hrdata[3]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+         616.2   data required time
+          -2.9   slack (VIOLATED)
+
+The shift constraints timed every ``scan_in`` bit on ``clk``'s mean arrival,
+while the functional constraints and the integration notes (section Test)
+time ``scan_in[0]`` on ``hclk``. Before ``hclk`` had its delay chain its
+registers were clocked far earlier than the core's, and the path had ample
+hold; with the chain they are clocked about 40 ps after the core registers'
+mean at SS, inside the port's hold window. 0567a0b moves ``scan_in[0]`` to
+``hclk``'s mean arrival in the shift constraints too. The flow does not read
+the shift constraints, so the layout is unchanged; on the same database the
+reports then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - ``func``
+     - SS
+     - +21.8
+     - +27.0
+   * - ``func``
+     - TT
+     - +129.0
+     - +15.2
+   * - ``func``
+     - FF
+     - +184.5
+     - +7.3
+   * - ``shift``
+     - SS
+     - +1,393.4
+     - +3.3 (``u_host.core_read_data[9]`` to ``ahb_hrdata[9]``)
+   * - ``shift``
+     - TT
+     - +1,509.9
+     - +15.2
+   * - ``shift``
+     - FF
+     - +1,568.9
+     - +7.3
+
+The first sign-off run on the database of top-vt-14 (top-signoff-17) was
+stopped after seven minutes, in its bench and mutant checks, when the
+reports showed the miss; it has no result.
+
+The project's checks on the routed top (own-checks-15, ``make -k
+scan-shift-top scan-paths-top crossings-straight
+crossings-straight-demonstration level-cells``) all passed: the top's 6
+chains shift (3,875 flops), its scan inputs reach only SI pins and the
+tiles' scan inputs, every hop of the 7,784 crosses its channel straight
+with the 904 bank crossings and the 556 east-turn connections, the east-turn
+rule fails on its two bad inputs as it must, and the top has 4.89% of its
+area in hold buffers and 11.50% of its cells SLVT (tile 4.98% and 16.06%).
+
+.. figure:: pictures/qra_top_0567a0b.png
+
+   The top of top-vt-14, drawn by ``flow/picture.py`` from its final DEF.
+
+Sign-off of the top
+-------------------
+
+``make -j 3 signoff-top THREADS=12`` on 0567a0b ran the six reports again and
+then ``signoff run signoff/qra_top.toml --record -j 12`` (top-signoff-18, 76
+minutes)::
+
+    PASS  bench        16 of 16 items passed, 547 s
+    PASS  lvs          7 of 7 items passed, 1144 s
+    PASS  slack        36 of 36 items passed, 2502 s
+    PASS  drc          3 of 3 items passed, 2580 s
+    PASS  clocks       16 of 16 items passed, 4004 s
+    PASS  ir           2 of 2 items passed, 4278 s
+    PASS  routing      5 of 5 items passed, 4588 s
+    SIGNOFF PASS qra_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures, from its report:
+
+* Setup +21.8 ps (``func``, SS, ``u_egress.phase_q[1]`` to
+  ``u_sequencer.u_rows.pred_q[17][4]``); hold +7.3 ps at FF in both modes
+  (``s_axis_row_tdata[223]`` to ``link_row_data[8415]``), +27.0 ps in
+  ``func`` at SS, and +3.3 ps in ``shift`` at SS (``u_host.core_read_data[9]``
+  to ``ahb_hrdata[9]``, a capture path from ``clk`` to ``hclk``).
+* Slew at most 302.9 ps at SS and 287.2 ps at FF, against 320 ps; clock
+  slew 44.9 ps at TT; port skew 10.3 ps on ``clk`` and 2.4 ps on ``hclk``
+  at SS.
+* No routing violation, short or open; DRC and LVS clean.
+* Static IR drop 1.05% on VDD and 1.51% on VSS, against 2%, with every tile
+  at tile 15's power.
+* 306.3 mW on the bench workload at TT, each tile counted at 13.9 mW.
+* Bench 16 of 16, line and branch coverage 99.7% and 99.2%, mutants 28 of
+  30 and 18 of 20, with survivors 2, 29, 94 and 104 as in bench-2.
+
+The record run renewed the top's rows of ``runs/signoff.csv`` (b53016c).
+
+Checks across both levels
+-------------------------
+
+After the sign-off runs of both levels (own-checks-15):
+
+* ``make -k flat-timing clock-tree``: every path of both netlists, flat,
+  meets setup and hold in both modes at SS and FF. In ``func``: hops
+  +178.3 ps of setup at SS and +66.2 ps of hold at FF, the tiles' own paths
+  +80.9 and +7.9 ps, the whole design +18.7 and +7.9 ps. In ``shift`` at SS
+  the worst hold is +1.6 ps, on the path that sign-off reads at +3.3 ps.
+  The ``clk`` tree reaches its sinks in at most 555.8 ps at SS, with a skew
+  of 71.1, 59.2 and 57.4 ps at SS, TT and FF (595 ps and 100 ps allowed).
+* The top's scan shift and scan paths, its straight crossings and their
+  demonstration, and its level cells ran on the routed top before its
+  sign-off, with the results given above.
+* ``make handoff`` on 3f480dd (handoff-3) wrote the views, parasitics,
+  netlists, GDS and the twelve corner SDCs of both levels, with a manifest
+  naming 3f480dd.

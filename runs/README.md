@@ -173,4 +173,14 @@ area in um2. Records are in the .rst files named in the last column.
 | top-eco-16 | qra_top | 47bede6 | ECO repairs: 17 hops held, `clock_root_out` routed round them; 28 cells changed, 62 nets unrouted; report on estimates; 53.6 min, 24.1 GB | +8.1 | 0 | -2.2 (-4.4 in all; +5.3 at SS) | | | 29,174 | 3,843 | status_and_shift_hold.rst |
 | top-eco-route-5 | qra_top | 47bede6 | ECO route from the repairs' guides: stopped after the sixth pass on 3 M3 spacing markers to VSS; 55.9 min, 19.8 GB | | | | | 3 router markers | | | status_and_shift_hold.rst |
 | top-eco-route-6 | qra_top | 2878ef3's marker step, run by a trial script on top-eco-route-5's stopped database | the 3 marked nets routed again: 64, 60, 60, 2, 2 and 0 violations in the router's passes, 17 hops straight, fill, scan chains as listed, no pin over its slew or capacitance limit; 51.2 min, 20.5 GB; not the flow's own run | +11.7 | 0 | +8.0 (+3.3 at SS) | | 0 router markers | 29,174 | 3,843 | status_and_shift_hold.rst |
-| top-eco-route-7 | qra_top | 2878ef3 | the flow's ECO route with the marker step, from top-eco-16's repairs; running when recorded, no result | | | | | | | | status_and_shift_hold.rst |
+| top-eco-route-7 | qra_top | 2878ef3 | the flow's ECO route with the marker step, from top-eco-16's repairs; ended with the machine, no result | | | | | | | | status_and_shift_hold.rst |
+| top-eco-route-8 | qra_top | 2878ef3 (build of 47bede6 kept) | the flow's ECO route again: the same passes and 3 markers as top-eco-route-5, then a marker round in the same session that ended on the same 3 markers after 40 minutes; stopped in its second round | | | | | 3 router markers | | | status_and_shift_hold.rst |
+| top-eco-finish-1 | qra_top | 7cdb4da's finishing stage on top-eco-route-5's routed database | the 3 marked nets routed again in a new session: 64, 61, 60, 2, 2 and 0 violations, 17 hops straight, fill, no pin over its limits; 45.0 min, 20.5 GB | +11.7 | 0 | +8.0 (+3.3 at SS) | | 0 router markers | 29,174 | 3,843 | status_and_shift_hold.rst |
+| top-vt-14 | qra_top | 7cdb4da (database of top-eco-finish-1) | Vt swap (9 cells), reports, GDS; one failing endpoint, -2.9 ps of hold in `shift` at SS on `scan_in[0]` | +21.8 | 0 | +7.3 | | | 29,174 | 3,843 | status_and_shift_hold.rst |
+| top-signoff-17 | qra_top | 7cdb4da (database of top-vt-14) | `signoff --record`, stopped after 7 minutes when the reports showed the miss; no result | | | | | | | | status_and_shift_hold.rst |
+| ci-2 | both | 7cdb4da, clean clone, empty HOME | `.ci/run`: stopped for 0567a0b, no result | | | | | | | | (this table) |
+| top-report-1 | qra_top | 0567a0b (database of top-vt-14) | `make top-report`, six modes and corners: every endpoint met; `shift` hold +3.3 ps at SS | +21.8 | 0 | +7.3 | | | | | status_and_shift_hold.rst |
+| ci-3 | both | 0567a0b, clean clone, empty HOME | `.ci/run`: pass, 26 minutes beside the top's sign-off | | | | | | | | (this table) |
+| top-signoff-18 | qra_top | 0567a0b (database of top-vt-14), `--record` | full `signoff`: PASS, 29 checks; 306.3 mW; IR 1.51%; `runs/signoff.csv` renewed (b53016c) | +21.8 `signoff` | 0 | +7.3 `signoff` (+3.3 in `shift` at SS) | | 0 | 29,174 | 3,842 | status_and_shift_hold.rst |
+| own-checks-15 | both | 0567a0b (databases of tile-signoff-21 and top-signoff-18) | scan shift and paths of the top, straight crossings and their demonstration, level cells, flat timing, clock tree: every check PASS | +18.7 (flat) | | +7.9 (flat, FF) | | | | | status_and_shift_hold.rst |
+| handoff-3 | both | 3f480dd, databases of tile-signoff-21 and top-signoff-18 | `make handoff`: views, SPEF, netlists, GDS and 12 corner SDCs, manifest naming 3f480dd | | | | | | | | status_and_shift_hold.rst |
