@@ -454,9 +454,10 @@ The status column says which findings have reached that point, and reads
      - The placement builds the row-load enable's tree, and the ECO routes
        the balanced clock nets before its repairs.
      - ``make -k signoff`` of the release build
-     - open: the first build fails routing and LVS on one short
-       (finding 39) and the clock slew of one register, both fixed in the
-       flow and not yet built (top-signoff-16, top-cts-17)
+     - open: the build of 0567a0b passes sign-off, with the short of
+       finding 39 and the register's clock slew gone, and meets every
+       target of release 1.1 (top-signoff-18, own-checks-15); the release
+       build has not run
 
    * - 39
      - On the first build with gated bank clocks the ECO's routes left the

@@ -432,3 +432,12 @@ After the sign-off runs of both levels (own-checks-15):
 * ``make handoff`` on 3f480dd (handoff-3) wrote the views, parasitics,
   netlists, GDS and the twelve corner SDCs of both levels, with a manifest
   naming 3f480dd.
+* ``make -k view-check`` on those views (view-check-3): no hop reads better
+  through the tile's views than flat, at SS (worst setup 170.0 ps through
+  the views against 178.3 ps flat, worst hold 152.1 against 154.6 ps) or at
+  FF (481.8 against 487.1 ps, 64.1 against 66.2 ps).
+* ``make -j 2 handoff-sdc-check`` (handoff-sdc-3): with the hand-off SDCs
+  every worst slack and every bus's worst slack is within 0.002 ps of the
+  project's SDCs in all 8 cases. For information, the top read through the
+  tile's early views has 1.724 ps of hold at FF in both modes, against 7.278
+  ps on the late views that sign-off reads.

@@ -25,7 +25,8 @@ STATUS mend and the hold of the capture cycle in `shift`. The top's stages up to
 47bede6, the ECO's finishing stage on 7cdb4da, and 0567a0b changes only the shift constraints, which no
 stage of the layout reads. The build ran stage by stage over two sessions on a kept build folder, not
 as one `make -k signoff` from a clean checkout. The top's figures are from one `signoff --record` run on
-its database (top-signoff-18, runs/signoff.csv at b53016c). Its picture is above. The release 1.1 column
+its database (top-signoff-18, runs/signoff.csv at b53016c), and the hand-off (handoff-3) was written
+at 3f480dd. Its picture is above. The release 1.1 column
 gives that release's figures. `signoff` runs are the sign-off command's own report. The others are the
 project's checks, and the run table ([Runs](runs/README.md)) names the record of each.
 
@@ -42,8 +43,8 @@ project's checks, and the run table ([Runs](runs/README.md)) names the record of
 | Throughput on the bench workload | 0.75 cycles per row and tile (12 at 16 tiles) | 0.643 (10.29 cycles per row, bench-5) | 0.643 |
 | Clock insertion delay at SS, skew at SS / TT / FF, across levels, rising edge | 595 ps, 100 ps | 555.8 ps, 71.1 / 59.2 / 57.4 ps (own-checks-15) | 551.0 ps, 54.6 / 52.4 / 54.1 ps (own-checks-13) |
 | Flat timing of hops, inside the tiles and of the whole design, setup SS / hold FF | not negative | +178.3 / +66.2, +80.9 / +7.9, +18.7 / +7.9 ps; `shift` at SS, hold +1.6 ps (own-checks-15) | +204.6 / +64.0, +66.9 / +7.0, +5.4 / +6.9 ps (own-checks-13) |
-| Tile views against flat timing, hold | never better than flat | not yet run on this build | PASS (view-check-2) |
-| Hand-off SDCs against the project's | within 1 ps | not yet run on this build | 8 of 8 within 0.002 ps (handoff-sdc-2) |
+| Tile views against flat timing, hold | never better than flat | PASS at SS and FF (view-check-3) | PASS (view-check-2) |
+| Hand-off SDCs against the project's | within 1 ps | 8 of 8 within 0.002 ps (handoff-sdc-3) | 8 of 8 within 0.002 ps (handoff-sdc-2) |
 | Top outline, channels between tiles | about 2.7:1, at most 10 um | unchanged floorplan, die 208,011 um2 (top-signoff-18) | 750.16 x 277.29 um (2.705:1), channels 9.96 um (top-place-7) |
 | Tile outline, placed utilisation | 1.25 times taller than wide, 54% | unchanged floorplan | 77.88 x 97.47 um (1.2515), 55.3% |
 | Hold-buffer area | under 8% | top 4.89%, tile 4.98% (own-checks-15) | top 4.55%, tile 4.98% (own-checks-13) |
@@ -83,7 +84,8 @@ Closed since release 1.1's layout:
 - The top of the build of 0567a0b passes sign-off (SIGNOFF PASS, 29 checks, top-signoff-18), with the
   short of design review finding 39 gone: the ECO holds each hop that a route bent as a straight special
   net while the router runs (47bede6), and clears the router's leftover markers in a session of its own
-  (7cdb4da). The project's checks across both levels pass on it (own-checks-15).
+  (7cdb4da). The project's checks across both levels pass on it (own-checks-15), and so do the view
+  check and the hand-off SDC check (view-check-3, handoff-sdc-3).
 
 Open:
 
@@ -106,9 +108,9 @@ Open:
   check these paths.
 - The tile tree's mean insertion delay is 188 ps at SS, 8 ps over its 180 ps share of the 595 ps target.
   The target across both levels is met (555.8 ps, own-checks-15).
-- Read with the tile's early views beside its late ones, release 1.1's top had 4.917 ps of hold at FF,
-  against 8.111 ps at sign-off on the late views alone (handoff-sdc-2, view-check-2). Sign-off does not
-  read the early views, so no sign-off check judges this margin.
+- Read with the tile's early views beside its late ones, the top of this build has 1.724 ps of hold at
+  FF, against 7.278 ps at sign-off on the late views alone (handoff-sdc-3; release 1.1: 4.917 and 8.111
+  ps). Sign-off does not read the early views, so no sign-off check judges this margin.
 - The mutant proofs reach the top by an argument on its wiring, not by a machine proof, and the sign-off
   command still counts the four survivors. Mutant 28's demonstration rests on one input sequence at one
   tile index, so a change of the rotator's latency needs a new sequence.

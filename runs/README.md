@@ -184,3 +184,6 @@ area in um2. Records are in the .rst files named in the last column.
 | top-signoff-18 | qra_top | 0567a0b (database of top-vt-14), `--record` | full `signoff`: PASS, 29 checks; 306.3 mW; IR 1.51%; `runs/signoff.csv` renewed (b53016c) | +21.8 `signoff` | 0 | +7.3 `signoff` (+3.3 in `shift` at SS) | | 0 | 29,174 | 3,842 | status_and_shift_hold.rst |
 | own-checks-15 | both | 0567a0b (databases of tile-signoff-21 and top-signoff-18) | scan shift and paths of the top, straight crossings and their demonstration, level cells, flat timing, clock tree: every check PASS | +18.7 (flat) | | +7.9 (flat, FF) | | | | | status_and_shift_hold.rst |
 | handoff-3 | both | 3f480dd, databases of tile-signoff-21 and top-signoff-18 | `make handoff`: views, SPEF, netlists, GDS and 12 corner SDCs, manifest naming 3f480dd | | | | | | | | status_and_shift_hold.rst |
+| ci-4 | both | b148838, clean clone, empty HOME | `.ci/run`: pass, about 16 minutes | | | | | | | | (this table) |
+| view-check-3 | both | 3f480dd's hand-off views (handoff-3) against flat timing | `make -k view-check`: PASS at SS and FF; no hop reads better through the views, worst hold -2.5 / -2.1 ps against flat | | | | | | | | status_and_shift_hold.rst |
+| handoff-sdc-3 | both | hand-off of handoff-3 | `make -j 2 handoff-sdc-check`: PASS, 8 of 8 within 0.002 ps of the project's SDCs; top hold at FF 1.724 ps with the tile's early views | | | | | | | | status_and_shift_hold.rst |
