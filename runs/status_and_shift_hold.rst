@@ -384,7 +384,7 @@ Sign-off of the top
 
 ``make -j 3 signoff-top THREADS=12`` on 0567a0b ran the six reports again and
 then ``signoff run signoff/qra_top.toml --record -j 12`` (top-signoff-18, 76
-minutes)::
+minutes by the times in its own report)::
 
     PASS  bench        16 of 16 items passed, 547 s
     PASS  lvs          7 of 7 items passed, 1144 s
